@@ -63,7 +63,11 @@ tile-gds: tile-place
 VIEW_STAGE ?= 6_final
 tile-views:
 	$(STAGE) build/stamps/tile-views-$(VIEW_STAGE) $(TILE_RESULTS)/$(VIEW_STAGE).odb flow/tile/views.tcl -- \
-	  $(MAKE) tile-view-slow tile-view-fast tile-view-typ
+	  $(MAKE) tile-view-slow tile-view-fast tile-view-typ tile-view-gds
+
+# the routed tile's layout goes into the top's GDS with its views
+tile-view-gds:
+	if [ $(VIEW_STAGE) = 6_final ]; then cp $(TILE_RESULTS)/6_final.gds build/flow/tile_views/djt_tile.gds; fi
 
 tile-view-%:
 	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) run RUN_SCRIPT=$(ROOT)/flow/tile/views.tcl \

@@ -27,10 +27,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # The core holds the scan netlist (about 358,000 um2 with four region units)
-# with 18% growth for the tree and repair at 59% utilization, in the planned
-# 1 to 1.93 shape: 609.12 by 1175.58 um, on the Metal2 pitch and 311 rows.
-export DIE_AREA = 0 0 618.72 1183.14
-export CORE_AREA = 4.80 3.78 613.92 1179.36
+# with the 23% growth that the first routed tile showed (tree, repair, hold
+# and antenna cells) at 59% utilization: 750,600 um2, a core of 609.12 by
+# 1232.28 um on the Metal2 pitch and 326 rows.
+export DIE_AREA = 0 0 618.72 1239.84
+export CORE_AREA = 4.80 3.78 613.92 1236.06
 export MAKE_TRACKS = $(TILE_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TILE_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal1

@@ -23,7 +23,7 @@ $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(shell \
   rm $(SRAM_VIEWS)_$(corner).tmp))
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/djt_tile.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(wildcard $(TILE_VIEWS)/djt_tile.gds)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_VIEWS)/djt_tile.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)_slow_1p08V_125C.lib $(TILE_VIEWS)/djt_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)_fast_1p32V_m55C.lib $(TILE_VIEWS)/djt_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)_typ_1p20V_25C.lib $(wildcard $(TILE_VIEWS)/djt_tile_typ.lib)
