@@ -105,18 +105,21 @@ signoff:
 	$(MAKE) tile-gds
 	$(MAKE) tile-views VIEW_STAGE=6_final
 	$(MAKE) top-gds
+	rm -f build/signoff/own_checks.txt
 	-signoff run signoff/djt_tile.toml --out build/signoff/djt_tile -j $(THREADS)
 	-signoff run signoff/edinara_djt.toml --out build/signoff/edinara_djt -j $(THREADS)
-	tests/xcheck/run.sh
-	tests/tile_units/run.sh
-	tests/scan/run.sh tile $(TILE_RESULTS)/6_final.v
-	tests/scan/run.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
-	tests/floorplan/check.sh tile $(TILE_RESULTS)/6_final.odb
-	tests/floorplan/check.sh top $(TOP_RESULTS)/6_final.odb
-	tests/layout/hold_buffers.sh $(TILE_RESULTS)/6_final.odb
-	tests/layout/hold_buffers.sh $(TOP_RESULTS)/6_final.odb
-	tests/layout/topmetal2_spacing.sh $(TOP_RESULTS)/6_final.odb
-	python3 scripts/verdict.py build/signoff/djt_tile/report.json build/signoff/edinara_djt/report.json
+	scripts/own.sh xcheck tests/xcheck/run.sh
+	scripts/own.sh tile_units tests/tile_units/run.sh
+	scripts/own.sh scan_tile tests/scan/run.sh tile $(TILE_RESULTS)/6_final.v
+	scripts/own.sh scan_top tests/scan/run.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+	scripts/own.sh floorplan_tile tests/floorplan/check.sh tile $(TILE_RESULTS)/6_final.odb
+	scripts/own.sh floorplan_top tests/floorplan/check.sh top $(TOP_RESULTS)/6_final.odb
+	scripts/own.sh hold_buffers_tile tests/layout/hold_buffers.sh $(TILE_RESULTS)/6_final.odb
+	scripts/own.sh hold_buffers_top tests/layout/hold_buffers.sh $(TOP_RESULTS)/6_final.odb
+	scripts/own.sh topmetal2_spacing tests/layout/topmetal2_spacing.sh $(TOP_RESULTS)/6_final.odb
+	scripts/own.sh launch_resets tests/netlist/launch_resets.sh $(TOP_RESULTS)/6_final.odb
+	scripts/own.sh flat_timing tests/timing/run.sh $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb build/timing
+	python3 scripts/verdict.py build/signoff/own_checks.txt build/signoff/djt_tile/report.json build/signoff/edinara_djt/report.json
 
 clean:
 	rm -rf build/*

@@ -69,8 +69,10 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
        in every tile if it falls in the broadcast range. A core reset does the same to the response.
      - The registers that launch into the other domain (request register, response register,
        core-in-reset flag) are reset synchronously (see also S2).
-     - ``test=reset`` with each reset asserted in each cycle of a transfer (passes), and a netlist
-       query that these registers have no asynchronous clear (flow run, not run yet)
+     - ``test=reset`` with each reset asserted in each cycle of a transfer (passes), and
+       ``tests/netlist/launch_resets.sh`` on the top's database, which finds ``RESET_B`` tied high on
+       all 86 flops of these registers (passes on the global-route database; planted fault
+       ``launch_reset_async`` fails it)
    * - R6
      - serious
      - Hold across a tile abutment at 0.6 ns of skew. About 0.51 ns remain before skew, so the margin

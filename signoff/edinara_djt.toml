@@ -94,3 +94,9 @@ name = "scan_chain_cut"
 build = "tests/faults/scan_chain_cut.sh"
 command = "tests/scan/run.sh tile build/flow/tile/results/ihp-sg13g2/djt_tile/base/6_final.v"
 says = "SCAN FAIL"
+
+[[fault]]
+name = "launch_reset_async"
+build = "openroad -exit -no_init tests/faults/launch_reset_async.tcl"
+command = "tests/netlist/launch_resets.sh build/flow/top/results/ihp-sg13g2/edinara_djt/base/6_final.odb"
+says = "RESETS FAIL"

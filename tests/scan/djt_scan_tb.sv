@@ -4,9 +4,11 @@
 // finds each chain's length as the delay at which scan_out repeats scan_in
 module djt_scan_tb;
 
-  localparam int Cycles = `SCAN_CYCLES;
   localparam int Chains = `SCAN_CHAINS;
-  localparam int Longest = Cycles / 2;
+  localparam int Longest = `SCAN_LONGEST;
+  localparam int Cycles = Longest + 1000;
+  localparam int Expected [Chains] = `SCAN_LENGTHS;
+  localparam logic [Chains-1:0] Inverted = `SCAN_INVERTED;
 
   logic clk;
   logic [Chains-1:0] scan_in;
@@ -23,6 +25,9 @@ module djt_scan_tb;
   initial clk = 1'b0;
   always #20 clk = ~clk;
 
+  // scan_out is sampled after scan_in changes and before the next edge, so
+  // a chain of n flops shows the bit sent n cycles earlier, and a chain
+  // without flops shows the bit sent in the same cycle
   initial begin
     seed = 32'h5eed;
     failures = 0;
@@ -36,19 +41,18 @@ module djt_scan_tb;
         scan_in[chain] = seed[16];
       end
       sent[cycle] = scan_in;
-      @(posedge clk);
       #1;
       seen[cycle] = scan_out;
     end
 
-    // a chain of n flops gives at edge t the bit driven before edge t-n+1
+    // an unknown bit never matches, so X fails the chain like a wrong bit
     for (int chain = 0; chain < Chains; chain++) begin
-      lengths[chain] = 0;
-      for (int length = 1; length < Longest && lengths[chain] == 0; length++) begin
+      lengths[chain] = -1;
+      for (int length = 0; length <= Longest && lengths[chain] < 0; length++) begin
         bit match;
         match = 1'b1;
-        for (int cycle = length - 1; cycle < Cycles && match; cycle++) begin
-          if (seen[cycle][chain] !== sent[cycle - length + 1][chain]) begin
+        for (int cycle = length; cycle < Cycles && match; cycle++) begin
+          if (seen[cycle][chain] !== (sent[cycle - length][chain] ^ Inverted[chain])) begin
             match = 1'b0;
           end
         end
@@ -56,13 +60,25 @@ module djt_scan_tb;
           lengths[chain] = length;
         end
       end
-      if (lengths[chain] == 0) begin
+
+      if (lengths[chain] < 0 && Expected[chain] < 0) begin
         failures++;
-        $display("SCAN chain %0d: no length up to %0d repeats the pattern", chain, Longest - 1);
+        $display("SCAN chain %0d: no length up to %0d repeats the pattern, none traced in the netlist", chain, Longest);
+      end else if (lengths[chain] < 0) begin
+        failures++;
+        $display("SCAN chain %0d: no length up to %0d repeats the pattern, the netlist has %0d", chain, Longest, Expected[chain]);
+      end else if (Expected[chain] < 0) begin
+        failures++;
+        $display("SCAN chain %0d: %0d flops, not traced in the netlist", chain, lengths[chain]);
+      end else if (lengths[chain] != Expected[chain]) begin
+        failures++;
+        $display("SCAN chain %0d: %0d flops, the netlist has %0d", chain, lengths[chain], Expected[chain]);
       end else begin
         $display("SCAN chain %0d: %0d flops", chain, lengths[chain]);
       end
-      total += lengths[chain];
+      if (lengths[chain] > 0) begin
+        total += lengths[chain];
+      end
     end
 
     if (total != `SCAN_FLOPS) begin

@@ -6,18 +6,16 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-level=$1
-netlist=$2
-out=$root/build/scan/$level
+level=${1:-}
+netlist=${2:-}
+tile_netlist=${3:-}
+out=${SCAN_BUILD:-$root/build/scan/$level}
 mkdir -p "$out"
 [ -f "$netlist" ] || { echo "SCAN FAIL no netlist $netlist"; exit 1; }
 
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 yosys -q -p "read_liberty -ignore_miss_func $lib; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 \
   || { echo "SCAN FAIL cell models (see $out/cells.log)"; exit 1; }
-
-# scan flops in the netlist, counted by their instances
-flops=$(grep -cE "^ *sg13g2_sdfrbpq?_[12] " "$netlist")
 
 case $level in
   tile)
@@ -26,10 +24,7 @@ case $level in
     extra=""
     ;;
   top)
-    tile_netlist=${3:-}
     [ -f "$tile_netlist" ] || { echo "SCAN FAIL no tile netlist $tile_netlist"; exit 1; }
-    tile_flops=$(grep -cE "^ *sg13g2_sdfrbpq?_[12] " "$tile_netlist")
-    flops=$((flops + 6 * tile_flops))
     chains=16
     # both clocks run at the shift period in phase, as the chip drives them in test
     dut='edinara_djt dut (.clk(clk), .axi_clk(clk), .rst_n(1'"'"'b1), .axi_rst_n(1'"'"'b1), .test_mode(1'"'"'b1), .scan_en(1'"'"'b1), .scan_in(scan_in), .scan_out(scan_out), .cell_data(1536'"'"'d0), .cell_frame(1'"'"'b0), .trig_word(), .trig_valid(), .ro_data(), .ro_valid(), .ro_last(), .ro_error(), .ro_busy(), .ro_ready(1'"'"'b0), .l1a(1'"'"'b0), .s_axi_awvalid(1'"'"'b0), .s_axi_awready(), .s_axi_awaddr(16'"'"'d0), .s_axi_wvalid(1'"'"'b0), .s_axi_wready(), .s_axi_wdata(32'"'"'d0), .s_axi_wstrb(4'"'"'d0), .s_axi_bvalid(), .s_axi_bready(1'"'"'b0), .s_axi_bresp(), .s_axi_arvalid(1'"'"'b0), .s_axi_arready(), .s_axi_araddr(16'"'"'d0), .s_axi_rvalid(), .s_axi_rready(1'"'"'b0), .s_axi_rdata(), .s_axi_rresp());'
@@ -42,13 +37,42 @@ case $level in
     ;;
 esac
 
-# twice the longest chain that the flops allow in a balanced stitch, with room
-cycles=$((2 * flops / chains + 1000))
+# chains traced through the netlist
+python3 "$root/tests/scan/chains.py" "$level" "$netlist" $tile_netlist > "$out/chains.txt" 2>&1
+status=$?
+sed -n 's/^problem: /SCAN FAIL netlist: /p' "$out/chains.txt"
+flops=$(sed -n 's/^flops //p' "$out/chains.txt")
+lengths=$(sed -n 's/^lengths //p' "$out/chains.txt")
+inverted=$(sed -n 's/^inverted //p' "$out/chains.txt")
+[ -n "$lengths" ] || { echo "SCAN FAIL chains not traced (see $out/chains.txt)"; exit 1; }
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module djt_scan_tb -Mdir "$out/obj" -o scan_tb \
-  +define+SCAN_CYCLES=$cycles +define+SCAN_CHAINS=$chains +define+SCAN_FLOPS=$flops "+define+SCAN_DUT=$dut" \
+# Lengths are searched up to twice the longest traced chain, so that a
+# chain joined to another is still measured, and each is compared over at
+# least 1,000 cycles.
+widest=$(echo "$lengths" | tr -d "'{}" | tr ',' '\n' | sort -n | tail -n 1)
+[ "$widest" -ge $((flops / chains)) ] || widest=$((flops / chains))
+longest=$((2 * widest + 100))
+
+# Verilator has no X, so every flop, latch and undriven net starts at a
+# random value instead, and a flushed bit that depends on one mismatches.
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+  --x-assign unique --x-initial unique --top-module djt_scan_tb -Mdir "$out/obj" -o scan_tb \
+  +define+SCAN_LONGEST=$longest +define+SCAN_CHAINS=$chains +define+SCAN_FLOPS=$flops \
+  "+define+SCAN_LENGTHS=$lengths" "+define+SCAN_INVERTED=$inverted" "+define+SCAN_DUT=$dut" \
   "$out/cells.v" "$root/tests/scan/sg13g2_slgcp_1.v" $extra "$netlist" "$root/tests/scan/djt_scan_tb.sv" \
   > "$out/build.log" 2>&1 || { echo "SCAN FAIL build (see $out/build.log)"; exit 1; }
-"$out/obj/scan_tb" > "$out/run.log" 2>&1
-grep "^SCAN" "$out/run.log"
-grep -q "^SCAN PASS" "$out/run.log"
+
+# two draws of the random start state
+for seed in 1 2; do
+  echo "SCAN start state $seed"
+  timeout 300 "$out/obj/scan_tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 \
+    || { echo "SCAN FAIL simulation stopped (see $out/run_$seed.log)"; status=1; }
+  grep "^SCAN" "$out/run_$seed.log"
+  grep -q "^SCAN PASS" "$out/run_$seed.log" || status=1
+done
+
+if [ $status -ne 0 ]; then
+  echo "SCAN FAIL $level"
+  exit 1
+fi
+echo "SCAN PASS $level"
