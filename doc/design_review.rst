@@ -89,9 +89,10 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
      - Tiles of about 580 by 1,120 um and an outline of about 3,600 by 2,400 um, derived again from
        the first synthesis.
      - The flow's first synthesis with four region units (18,785 cells without ABC buffers, scan
-       netlist about 358,000 um2) sets the tile at 618.72 by 1183.14 um and the outline at 3901.92 by
-       2479.68 um. The tile is placed at 53.0% (run tile-place-u4 in the runs table); the final 59% is
-       not measured yet.
+       netlist about 358,000 um2) set the tile at 618.72 by 1183.14 um, which routed at 61.4% (run
+       tile-signoff-c). With the measured growth of 23% the tile is 618.72 by 1239.84 um and the
+       outline 3901.92 by 2536.38 um; the routed tile uses 57.6% of its core (run tile-signoff-e,
+       floorplan check passes).
    * - R8
      - serious
      - With the east SRAM column centred at three quarters of the width, a neck of 108 um (449

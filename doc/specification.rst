@@ -627,11 +627,13 @@ The flow's synthesis (Yosys with ABC mapping for delay, slow corner) gives the t
 without ABC buffers at six region units and 18,785 at four. Four units, the least that the
 requirements accept, come nearest the estimate of 15,000 cells, so ``NUM_REGION_UNITS`` defaults to
 4. The tile then holds 3,429 flops, about 11% more than the 3,100 planned, and the estimate is missed
-by about 25% with nothing cut from the function. The scan netlist takes about 358,000 um2. With 18%
-growth at 59% utilization the core needs 716,000 um2, which in the planned 1 to 1.93 shape gives a
-core of 609.12 by 1175.58 um (Metal2 pitch and 311 rows) and a die of 618.72 by 1183.14 um. The
-outline follows as 3901.92 by 2479.68 um (ratio 1.57), and the top's own logic synthesizes to 9,922
-cells including its 14 macros.
+by about 25% with nothing cut from the function. The scan netlist takes about 358,000 um2. The
+first routed tile showed 23% growth from the scan netlist (tree, repair, hold and antenna cells)
+rather than the 18% planned. With 23% at 59% utilization the core needs 746,000 um2, which at the
+tile's width gives a core of 609.12 by 1232.28 um (Metal2 pitch and 326 rows) and a die of 618.72
+by 1239.84 um. The routed tile then uses 57.6% of its core. The outline follows as 3901.92 by
+2536.38 um (ratio 1.54), and the top's own logic synthesizes to 9,922 cells including its 14
+macros.
 
 The figures below come from a generic Yosys synthesis of the RTL, before the flow, and are kept for
 comparison across unit counts. Generic cells are not library cells.

@@ -2,6 +2,10 @@ include = "signoff/edinara_djt.limits.toml"
 design = "design.json"
 patience = 4
 
+# The plan's axi_clk comes from the chip's divider of clk, with a common edge
+# at time zero; the constraints time the two together.
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/flow/top/results/ihp-sg13g2/edinara_djt/base/1_2_yosys.v"
 odb = "build/flow/top/results/ihp-sg13g2/edinara_djt/base/6_final.odb"
@@ -54,11 +58,22 @@ input_ns = [0.0, 7.5]
 output_ns = [0.0, 7.5]
 
 # scan chains stitched after placement
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own two-flop synchronizer (djt_reset_sync), which asserts and releases the internal reset at clock edges"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains through the top flops and the tiles' segments are stitched after global placement, and the netlist ties the tiles' scan inputs low"
+reason = "the chains through the top flops and the tiles' segments are stitched after global placement; the synthesized netlist ties the tiles' scan inputs low, which the tiles read only while scan_en is high"
 
 # the project's own checks, each shown failing on a planted fault
 [[fault]]

@@ -26,8 +26,15 @@ proc midway_arrival {pin scene} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
+# With a routed correction measured for the pin, the slow corner's figure
+# carries it.
+set ::correction [dict create]
 proc insertion {pin port scene} {
-  return [expr {[midway_arrival $pin $scene] - [midway_arrival [sta::get_port_pin [get_ports $port]] $scene]}]
+  set time [expr {[midway_arrival $pin $scene] - [midway_arrival [sta::get_port_pin [get_ports $port]] $scene]}]
+  if {$scene eq "slow" && [dict exists $::correction [get_full_name $pin]]} {
+    set time [expr {$time + [dict get $::correction [get_full_name $pin]]}]
+  }
+  return $time
 }
 
 proc mean_insertion {pins port scene} {
@@ -207,6 +214,33 @@ proc port_location {port} {
   return [list [$box xCenter] [expr {min([$box yCenter], [$core yMax] - 10000)}]]
 }
 
+# The tree builder can leave the root of a small gated branch with more
+# than eight loads, over the library's fanout limit. Such a buffer gets a
+# twin beside it, on the same input, that takes the half of the loads
+# farther east.
+foreach net [$block getNets] {
+  if {[$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [$driver getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8 || [$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set twin_net [clock_buffer [[$driver findITerm A] getNet] "[$driver getName]_twin" $x $y [[$driver getMaster] getName]]
+  set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  puts "[$driver getName]: [llength $loads] loads shared with a twin"
+}
+estimate_parasitics -placement
+
 # register trees from the tree builder
 set clk_net [[$block findBTerm clk] getNet]
 set clk_roots [$clk_net getITerms]
@@ -272,105 +306,6 @@ foreach first {0 3} side {west east} {
     $side [expr {abs($x - $hub_x) / double($dbu)}] $lag]
 }
 
-# The tree builder leaves a few leaf buffers well ahead of or behind the
-# rest. Those more than 0.25 ns ahead of the mean register get delay
-# buffers, and those more than 0.25 ns behind are moved up to an earlier
-# branch nearby, each to within 0.2 ns and 0.15 ns of the mean. A tighter
-# window moved so many leaves that the skew grew.
-set leaves [dict create]
-foreach pin $clk_registers {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  dict lappend leaves [file dirname [get_full_name $driver]] $pin
-}
-set register_mean [mean_insertion $clk_registers clk slow]
-set branches [tree_branches $clk_net]
-set delayed 0
-set moved 0
-dict for {leaf pins} $leaves {
-  set inst [$block findInst $leaf]
-  if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
-    continue
-  }
-  set input [$inst findITerm A]
-  set lag [expr {[mean_insertion $pins clk slow] - $register_mean}]
-  if {$lag < -0.25} {
-    delay_loads [list $input] "skew_delay_[incr delayed]" [expr {-0.2 - $lag}] [lindex $pins 0] clk
-  } elseif {$lag > 0.25} {
-    set target [expr {[insertion [get_pins $leaf/A] clk slow] - $lag + 0.15}]
-    lassign [$inst getLocation] x y
-    set best [nearest_branch $branches $target $x $y [list [$input getNet] [[$inst findITerm X] getNet]]]
-    $input disconnect
-    $input connect [$best getNet]
-    estimate_parasitics -placement
-    incr moved
-  }
-}
-puts "skew: $delayed leaf buffers delayed, $moved moved up the tree"
-
-# Srams join the register tree where it is 0.5 ns ahead of their own
-# registers (the read registers and those that write them). A second
-# choice corrects for the wire to the sram.
-set branches [tree_branches $clk_net]
-foreach sram $srams {
-  set name [$sram getName]
-  set own [sram_registers $sram]
-  set pin [$sram findITerm A_CLK]
-  set box [$pin getBBox]
-  set target [expr {[mean_insertion $own clk slow] - 0.5}]
-  for {set choice 1} {$choice <= 2} {incr choice} {
-    set best [nearest_branch $branches $target [$box xCenter] [$box yCenter] {}]
-    if {[$pin getNet] ne "NULL"} {
-      $pin disconnect
-    }
-    $pin connect [$best getNet]
-    estimate_parasitics -placement
-    set offset [expr {[mean_insertion $own clk slow] - [insertion [get_pins $name/A_CLK] clk slow]}]
-    if {abs($offset - 0.5) < 0.06} {
-      break
-    }
-    set target [expr {$target + $offset - 0.5}]
-  }
-  foreach scene $scenes {
-    set offset [expr {[mean_insertion $own clk $scene] - [insertion [get_pins $name/A_CLK] clk $scene]}]
-    puts [format "%s clock on %s, %.3f ns ahead of its %d registers at %s" \
-      $name [[$best getNet] getName] $offset [llength $own] $scene]
-  }
-}
-
-# Tile pins balanced with the registers: each tile's registers see the
-# clock at its pin plus the tile's own insertion. A delay on one side
-# changes the load on the clk port that both sides share, so the balance
-# is measured again after each round.
-set tile_delay [dict create]
-foreach scene $scenes {
-  dict set tile_delay $scene [tile_insertion $scene]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set register_mean [mean_insertion $clk_registers clk slow]
-  set pin_mean [mean_insertion $tile_clock_pins clk slow]
-  set difference [expr {$register_mean - [dict get $tile_delay slow] - $pin_mean}]
-  puts [format "slow: clk registers %.3f ns, tile pins %.3f ns and %.3f ns inside" \
-    $register_mean $pin_mean [dict get $tile_delay slow]]
-  if {abs($difference) < 0.05} {
-    break
-  }
-  if {$difference > 0} {
-    set root [[$block findInst tile_trunk_1] findITerm A]
-    lassign [delay_loads [list $root] tile_delay_$round $difference [lindex $tile_clock_pins 0] clk] count reached
-    puts [format "tile trunk delayed by %.3f ns (%d cells) for %.3f ns" $reached $count $difference]
-  } else {
-    lassign [delay_loads $clk_roots clk_delay_$round [expr {-$difference}] $reference clk] count reached
-    puts [format "clk registers delayed by %.3f ns (%d cells) for %.3f ns" $reached $count [expr {-$difference}]]
-  }
-}
-
-# axi_clk to the insertion of clk
-set difference [expr {[mean_insertion $clk_registers clk slow] - [mean_insertion $axi_registers axi_clk slow]}]
-if {$difference > 0} {
-  lassign [delay_loads $axi_roots axi_delay $difference $axi_reference axi_clk] count reached
-  puts [format "axi_clk registers delayed by %.3f ns (%d cells) for %.3f ns" $reached $count $difference]
-}
-
 # tree figures before repair
 proc report_tree {clk_registers axi_registers tile_clock_pins tile_delay} {
   foreach scene {slow fast} {
@@ -388,6 +323,59 @@ proc report_tree {clk_registers axi_registers tile_clock_pins tile_delay} {
       [expr {[tcl::mathfunc::min {*}$tile_pin_times] + $inside}] [expr {[tcl::mathfunc::max {*}$tile_pin_times] + $inside}]]
   }
 }
+# first balance on estimated wires
+set tile_delay [dict create]
+foreach scene $scenes {
+  dict set tile_delay $scene [tile_insertion $scene]
+}
+set pass 1
+set window 0.25
+set early_target 0.2
+set late_target 0.15
+set move_late 1
+source [file join $::env(TOP_FLOW_DIR) clock_balance.tcl]
+report_tree $clk_registers $axi_registers $tile_clock_pins $tile_delay
+
+# Balance again against routed clock wires. The estimate misses the detours
+# that the clock wires take around the input bus and the power straps, by
+# 0.05 to 0.35 ns depending on the branch, most in the feeder strip. The
+# tree is routed globally once, each clock pin is measured on those wires,
+# and the difference from the estimate is added to every later query of that
+# pin while the balance is made a second time on estimated wires.
+detailed_placement
+set_routing_layers -clock Metal4-Metal5
+pin_access
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set measured {}
+foreach branch [tree_branches $clk_net] {
+  lappend measured [get_pins [iterm_name $branch]] clk [get_pins "[[$branch getInst] getName]/A"] clk
+}
+foreach pin [concat $clk_registers $tile_clock_pins] {
+  lappend measured $pin clk
+}
+foreach sram $srams {
+  lappend measured [get_pins "[$sram getName]/A_CLK"] clk
+}
+foreach pin $axi_registers {
+  lappend measured $pin axi_clk
+}
+set routed {}
+foreach {pin port} $measured {
+  lappend routed [insertion $pin $port slow]
+}
+estimate_parasitics -placement
+foreach {pin port} $measured value $routed {
+  dict set ::correction [get_full_name $pin] [expr {$value - [insertion $pin $port slow]}]
+}
+# Only early leaves are delayed in this pass. Moving late leaves on
+# corrected figures put some on far branches, and the skew reached 3.3 ns.
+set pass 2
+set window 0.2
+set early_target 0.1
+set move_late 0
+source [file join $::env(TOP_FLOW_DIR) clock_balance.tcl]
+
 report_tree $clk_registers $axi_registers $tile_clock_pins $tile_delay
 
 # Port budgets count from the mean arrival at the registers, so the

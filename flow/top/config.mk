@@ -56,18 +56,37 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# flow's nominal parasitics. Without headroom, global route found 609 long
+# nets over their capacitance limit and 816 buffers went in after placement.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# wire parasitics before routing, with the clock on its own layers
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
+
 # clock tree: the cells' fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_detach.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # the flow has dropped SDC_FILE by the clock tree step, where the
 # constraints are read again on the built tree
 export TOP_SDC = $(TOP_FLOW_DIR)/flow.sdc
 
 # routing
+# Setup and hold are repaired after the tree, with the clock nets' layers
+# already in the estimate, and the last misses by an ECO on the routed
+# database. Timing repair at global route moved 21,000 cells in
+# legalization, and the incremental route that followed did not finish in
+# 40 minutes, so only slew and capacitance are repaired there.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/eco.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -94,18 +94,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_ROOT)/flow/top/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# whole block
-foreach {side check} {max setup min hold} {
-  set slack [worst_slack -$side]
-  if {abs($slack) > 1e6} {
-    unmeasured $check "no constrained path"
-  } else {
-    judge $check $slack 0 ""
-  }
-  note ${check}_tns [total_negative_slack -$side]
-  report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/paths.rpt
-}
-
 proc worst_path {item side args} {
   set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 100000 -endpoint_path_count 1]
   if {![llength $ends]} {
@@ -122,6 +110,24 @@ proc worst_path {item side args} {
   puts $writer "\n$item"
   close $writer
   report_checks -path_delay $side {*}$args -fields {slew cap} -digits 3 >> $::reports/paths.rpt
+}
+
+# whole block, register to register
+# Port paths are judged by sign-off at the top level, whose port budgets
+# count from the mean clock arrival at the top's own registers. Read flat,
+# that mean counts the tiles' flops too and picks another reference, so port
+# paths are only reported here.
+set all_registers [all_registers]
+worst_path setup max -from $all_registers -to $all_registers
+worst_path hold min -from $all_registers -to $all_registers
+foreach {side check} {max setup min hold} {
+  note ${check}_tns [total_negative_slack -$side]
+  foreach {label direction ports} [list from_inputs -from [all_inputs] to_outputs -to [all_outputs]] {
+    set ends [find_timing_paths -path_delay $side $direction $ports -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+      note ${check}_$label [expr {[[lindex $ends 0] slack] * 1e9}]
+    }
+  }
 }
 
 set registers [all_registers -edge_triggered -cells]

@@ -1,0 +1,107 @@
+# Setup and hold on the routed wires. The tree was balanced and the paths
+# repaired on estimated wires. Here the routed top is extracted as sign-off
+# extracts it, one set of wires with the corner's capacitance scale (12% up
+# at slow, 12% down at fast), and the endpoints that still miss are repaired.
+# Only the new cells move, into free sites, and only their nets are routed
+# again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+proc read_extracted {} {
+  set nominal $::env(RESULTS_DIR)/eco_nominal.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+  set reader [open $nominal]
+  set text [read $reader]
+  close $reader
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file $::env(RESULTS_DIR)/eco_$corner.spef
+    set writer [open $file w]
+    puts -nonewline $writer [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $writer
+    read_spef -corner $corner $file
+    file delete $file
+  }
+  file delete $nominal
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s %s: setup %.3f ns, hold %.3f ns" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+}
+
+read_extracted
+report_slack before
+
+# repair
+# The hold margin covers the 35 ps by which sign-off's hold at the fast
+# corner came out below this session's.
+set block [ord::get_db_block]
+set old [dict create]
+foreach inst [$block getInsts] {
+  dict set old $inst [$inst getMaster]
+}
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
+
+set changed 0
+foreach inst [$block getInsts] {
+  if {![dict exists $old $inst] || [$inst getMaster] ne [dict get $old $inst]} {
+    incr changed
+  }
+}
+if {$changed == 0} {
+  global_route -end_incremental
+  puts "eco: nothing to repair"
+  return
+}
+
+# new cells into free sites, the others held where they are
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of the nets that reach a new or resized cell
+set nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $old]}] cells added, [dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+# rerouted nets checked for antennas again
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+  detailed_route {*}$::all_args
+}
+
+read_extracted
+report_slack after
