@@ -21,7 +21,8 @@ TOP_INPUTS = rtl flow/top
 
 
 .PHONY: ci bench mutants xcheck tile-units tile-place tile-gds tile-views top-synth top-floorplan \
-        top-place top-gds top-route early signoff clean
+        top-place top-gds top-route early signoff signoff-views signoff-tile signoff-flow signoff-top \
+        signoff-own clean
 
 # the test command of the README; .ci/run calls it on every landing
 ci:
@@ -100,14 +101,25 @@ early: tile-place
 	signoff run signoff/edinara_djt.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/top_early
 
 # every level from a clean checkout to GDS, then the signoff command and
-# the project's own checks; each failure is the next work
-signoff:
-	$(MAKE) tile-gds
+# the project's own checks; each failure is the next work. Run it as
+# make -j2 signoff: the tile is signed off while the top is built, and the
+# own checks run beside the top's sign-off.
+SIGNOFF_JOBS ?= 8
+
+signoff-views: tile-gds
 	$(MAKE) tile-views VIEW_STAGE=6_final
-	$(MAKE) top-gds
-	rm -f build/signoff/own_checks.txt
+
+signoff-tile: signoff-views
 	-signoff run signoff/djt_tile.toml --out build/signoff/djt_tile -j $(THREADS)
-	-signoff run signoff/edinara_djt.toml --out build/signoff/edinara_djt -j $(THREADS)
+
+signoff-flow: signoff-views
+	$(MAKE) top-gds
+
+signoff-top: signoff-tile signoff-flow
+	-signoff run signoff/edinara_djt.toml --out build/signoff/edinara_djt -j $(SIGNOFF_JOBS)
+
+signoff-own: signoff-flow
+	rm -f build/signoff/own_checks.txt
 	scripts/own.sh xcheck tests/xcheck/run.sh
 	scripts/own.sh tile_units tests/tile_units/run.sh
 	scripts/own.sh scan_tile tests/scan/run.sh tile $(TILE_RESULTS)/6_final.v
@@ -119,6 +131,8 @@ signoff:
 	scripts/own.sh topmetal2_spacing tests/layout/topmetal2_spacing.sh $(TOP_RESULTS)/6_final.odb
 	scripts/own.sh launch_resets tests/netlist/launch_resets.sh $(TOP_RESULTS)/6_final.odb
 	scripts/own.sh flat_timing tests/timing/run.sh $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb build/timing
+
+signoff: signoff-top signoff-own
 	python3 scripts/verdict.py build/signoff/own_checks.txt build/signoff/djt_tile/report.json build/signoff/edinara_djt/report.json
 
 clean:

@@ -69,6 +69,18 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so the low bit of each response is always 0"
 
+# scan ports, as flow/top/ports.sdc constrains them; chain 15 is timed
+# against axi_clk with the AXI budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 3.3]
+
 [[inserted]]
 hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

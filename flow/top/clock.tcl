@@ -196,8 +196,8 @@ proc nearest_branch {branches target x y skip} {
     if {[llength [[$branch getNet] getITerms]] > 8 || [$branch getNet] in $skip} {
       continue
     }
-    set error [expr {abs([insertion [get_pins [iterm_name $branch]] clk slow] - $target)}]
     lassign [[$branch getInst] getLocation] bx by
+    set error [expr {abs([insertion [get_pins [iterm_name $branch]] clk slow] - $target)}]
     set score [list [expr {$error <= 0.05 ? 0.0 : $error}] [expr {abs($bx - $x) + abs($by - $y)}]]
     if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
         ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
@@ -368,13 +368,20 @@ estimate_parasitics -placement
 foreach {pin port} $measured value $routed {
   dict set ::correction [get_full_name $pin] [expr {$value - [insertion $pin $port slow]}]
 }
-# Only early leaves are delayed in this pass. Moving late leaves on
-# corrected figures put some on far branches, and the skew reached 3.3 ns.
+# Only early leaves are delayed in this pass. Late leaves moved anywhere on
+# corrected figures went to far branches, and the skew reached 3.3 ns.
+# Moved only within 200 um, they added enough wire beside the keep-out for
+# global route to overflow on Metal5.
 set pass 2
 set window 0.2
 set early_target 0.1
 set move_late 0
 source [file join $::env(TOP_FLOW_DIR) clock_balance.tcl]
+
+# long wires left by moved leaves and sram pins get repeaters, or their
+# clock pins miss the slew limit at the typical corner
+repair_clock_nets
+estimate_parasitics -placement
 
 report_tree $clk_registers $axi_registers $tile_clock_pins $tile_delay
 

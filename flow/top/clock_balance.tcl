@@ -1,8 +1,8 @@
 # The tree builder leaves a few leaf buffers well ahead of or behind the
 # rest. Those more than the window ahead of the mean register get delay
 # buffers, and those more than the window behind are moved up to an earlier
-# branch nearby where move_late is set. A window under 0.2 ns moved so many
-# leaves that the skew grew.
+# branch nearby where move_late is set. A window under 0.2 ns moved so
+# many leaves that the skew grew.
 set leaves [dict create]
 foreach pin $clk_registers {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -25,6 +25,9 @@ dict for {leaf pins} $leaves {
     set target [expr {[insertion [get_pins $leaf/A] clk slow] - $lag + $late_target}]
     lassign [$inst getLocation] x y
     set best [nearest_branch $branches $target $x $y [list [$input getNet] [[$inst findITerm X] getNet]]]
+    if {$best eq ""} {
+      continue
+    }
     $input disconnect
     $input connect [$best getNet]
     estimate_parasitics -placement

@@ -82,11 +82,10 @@ export TOP_SDC = $(TOP_FLOW_DIR)/flow.sdc
 # already in the estimate, and the last misses by an ECO on the routed
 # database. Timing repair at global route moved 21,000 cells in
 # legalization, and the incremental route that followed did not finish in
-# 40 minutes, so only slew and capacitance are repaired there.
+# 40 minutes. Slew and capacitance repair there put 1,168 buffers on the
+# long bus nets, and the incremental route stopped on congestion (GRT-0232).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/eco.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

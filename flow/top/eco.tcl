@@ -8,11 +8,21 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Extraction drops the router's patches from the database in memory, which
+# then breaks minimum area on thousands of wires. A snapshot is extracted
+# in a session of its own, and this one only reads the result.
 proc read_extracted {} {
+  set snapshot $::env(RESULTS_DIR)/eco_snapshot.odb
   set nominal $::env(RESULTS_DIR)/eco_nominal.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $nominal
+  set script $::env(RESULTS_DIR)/eco_extract.tcl
+  write_db $snapshot
+  set writer [open $script w]
+  puts $writer "read_db $snapshot"
+  puts $writer "define_process_corner -ext_model_index 0 X"
+  puts $writer "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $writer "write_spef $nominal"
+  close $writer
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   set reader [open $nominal]
   set text [read $reader]
   close $reader
@@ -24,7 +34,7 @@ proc read_extracted {} {
     read_spef -corner $corner $file
     file delete $file
   }
-  file delete $nominal
+  file delete $snapshot $nominal $script
 }
 
 proc report_slack {label} {
@@ -47,7 +57,6 @@ foreach inst [$block getInsts] {
   dict set old $inst [$inst getMaster]
 }
 global_route -start_incremental
-repair_design_helper
 repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
 
 set changed 0
