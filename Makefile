@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 STAGE = scripts/stage.sh
 THREADS ?= 4
 
