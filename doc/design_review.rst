@@ -11,7 +11,7 @@ rather than fixed. Edinara-DJT specification carries the plan with these fixes.
 
 Bench runs are named by their plusargs, and the tile test is ``tests/tile_units``, which checks tiles
 0, 2 and 5 against the model at 4, 6 and 12 region units. Runs marked as passing pass on the current
-RTL. Flow and sign-off runs that have not been run yet are marked so.
+RTL. Flow and sign-off runs are named as in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,8 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
      - Adjacent tile clock pins within 0.1 ns at every corner. The tile's constraints give its west and
        east inputs a minimum input delay, and the receiving tile adds the delay.
      - Flat timing of the block at both corners with hold on all five abutments, and a report of the
-       skew between tile clock pins (sign-off run, not run yet)
+       skew between tile clock pins: ``tests/timing/run.sh`` on the routed top (runs table, record
+       ``top_route_signoff.rst``)
    * - R7
      - serious
      - A tile of 520 by 925 um holds 283,800 um2 of cells at 59%. Its flops alone take 69%, and with
@@ -108,8 +109,10 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
        of delay cells at zero skew, about 74% of the top's hold-buffer budget.
      - SRAM clock pins 0.4 to 0.6 ns ahead of their write registers. The read path keeps about 0.4 ns.
        The 8% bound holds at each level.
-     - Tree report of the SRAM clock arrivals against their registers, SRAM read and write slack at
-       both corners, and the hold-buffer area at each level (flow run, not run yet)
+     - Tree report of the SRAM clock arrivals against their registers (``flow/top/clock.tcl``), SRAM
+       read and write slack at both corners and the SRAM clock offsets in flat timing, and the
+       hold-buffer area at each level (``tests/layout/hold_buffers.sh``); results in the runs record
+       ``top_route_signoff.rst``
    * - R10
      - minor
      - Tying all west inputs of ``u_tile0`` to zero would also tie ``cfg_req_in``, and no configuration
@@ -143,7 +146,8 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
        about 0.09 ns at the slow corner and -0.03 ns at the fast corner.
      - The constraints give ``axi_clk`` a source latency of 0 to 0.5 ns, repaired at both ends, and
        the integration notes state the window.
-     - Sign-off timing in ``func`` at both corners with that latency (sign-off run, not run yet)
+     - Sign-off timing in ``func`` at both corners with that latency (sign-off runs of the top in
+       the runs table)
    * - S1
      - wrong as stated
      - Port budgets counted from the clock at the port ignore the clock insertion. Every port register
@@ -157,8 +161,9 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
        the period arises. What remains is the spread of the port registers around their mean, which
        sign-off holds within 2% of the period or 300 ps, and OCV on the insertion, which hold repair
        covers with a few delay cells where needed.
-     - Sign-off port budgets and skew at the port registers at both corners (sign-off run, not run
-       yet)
+     - Sign-off port budgets and skew at the port registers at both corners (sign-off runs of the
+       top). The OCV of the 3 ns tree still puts a delay cell on nearly every cell input (about 6%
+       of the top's cell area, runs record ``top_route_signoff.rst``), more than this row expected
    * - S2
      - serious
      - A reset synchronizer that only delays the release lets the internal reset assert between
@@ -167,7 +172,7 @@ RTL. Flow and sign-off runs that have not been run yet are marked so.
      - Fixed. ``djt_reset_sync`` takes both the assertion and the release through its two flops, so
        the internal reset changes only just after a clock edge and its paths are timed.
      - ``test=reset`` with each reset asserted in each cycle of a transfer (passes), and sign-off
-       timing of the reset paths (sign-off run, not run yet)
+       timing of the reset paths (recovery and removal pass in the top's sign-off runs)
    * - S3
      - serious
      - A cut crossing wrote no record, so its address still held the record of the crossing 512

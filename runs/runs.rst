@@ -90,6 +90,46 @@ produce the figure.
      - 0
      - --
      - 445,083 (hold cells 9.67%)
+   * - tile-signoff-e
+     - 6dde651 (clean build), recorded at f18a43a
+     - djt_tile, die 618.72 x 1239.84 um
+     - GDS and sign-off with --record: SIGNOFF PASS
+     - +0.237
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 432,655 (57.6% of the core)
+   * - top-grt-5
+     - before 717f4f4
+     - edinara_djt, previous tile views
+     - global route; the incremental route after timing repair stopped after 40 minutes
+     - --
+     - --
+     - --
+     - 0 before repair
+     - --
+     - --
+   * - top-route-6
+     - before 717f4f4
+     - edinara_djt
+     - GDS, ECO and sign-off (SIGNOFF FAIL)
+     - +0.289 (slow)
+     - 0
+     - -0.013 (fast)
+     - 0
+     - 9,936 minimum-area markers (router's patches lost)
+     - 436,575 (hold cells 8.51%)
+   * - top-grt-7
+     - 717f4f4 (clean build)
+     - edinara_djt
+     - global route: slew repair's 1,168 buffers congested the incremental route (GRT-0232)
+     - --
+     - --
+     - --
+     - stopped
+     - --
+     - --
 
 Records
 -------
@@ -98,3 +138,5 @@ Records
 - ``tile_route_signoff.rst``: tile routing and its three sign-off runs.
 - ``top_place_route.rst``: top placement and global route of the input bus.
 - ``top_clock_tree.rst``: top scan chains, clock tree and second global route.
+- ``top_route_signoff.rst``: clock wires on Metal4 and Metal5, routing, the
+  ECO stage and the first sign-off runs of the top.

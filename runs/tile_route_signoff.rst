@@ -78,3 +78,37 @@ not the 18% that the die was derived with. The ``record`` check needs
 ``runs/signoff.csv``, which a run with ``--record`` writes. Run D, on the
 same layout with ``--record``, wrote it and ended ``SIGNOFF PASS djt_tile:
 28 passed; not applicable: frozen, macros, levels, goals, faults, record``.
+
+Second tile (run tile-signoff-e)
+--------------------------------
+
+The first routed tile used 61.4% of its core against 59%, because the
+cells grew by 23% from the scan netlist to the routed tile rather than the
+18% that the die had been derived with. The core was derived again with
+23% growth: 326 rows, 609.12 by 1232.28 um, in a die of 618.72 by
+1239.84 um. The whole tile flow ran from a clean checkout (commit 6dde651)
+in 67 minutes with four threads, 49 of them in detailed routing, which
+needed seven stubborn-tile passes before it ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run tile-signoff-d
+     - run tile-signoff-e
+   * - cell area (um2), share of the core
+     - 439,909, 61.4%
+     - 432,655, 57.6%
+   * - setup, slow corner
+     - +0.217 ns
+     - +0.237 ns
+   * - hold, fast corner
+     - +0.015 ns
+     - +0.035 ns
+   * - wire length
+     - --
+     - 1,329,400 um
+
+Sign-off gave ``SIGNOFF PASS`` for ``djt_tile`` (run with ``--record``),
+and the views written from this tile, one corner a session, replaced the
+committed ones.

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set resolution [expr {[lindex $area 2] / 1800.0}]
+set resolution [expr {[lindex $area 2] / 900.0}]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
