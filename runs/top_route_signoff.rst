@@ -166,3 +166,28 @@ reference. That takes one delay cell on nearly every one of the 1,537
 inputs, about 6% of the top's cell area. Clocking the feeder strip early
 on its own branch, within the 0.5 ns that sign-off allows port registers
 around the mean, is the remaining remedy; it has not been built.
+
+Clean build and sign-off (run top-signoff-8)
+--------------------------------------------
+
+``make -j2 signoff`` ran in a clean checkout of commit a77cdc0. The tile's
+stages had been built in the same build folder from a clean checkout of
+commit 6dde651, and their inputs are unchanged, so make reused them by
+digest; the top was built from nothing. The top's flow took about
+80 minutes with four threads: the clock hook 8 minutes, global route
+5 minutes, detailed route 7 minutes and the ECO about 45 minutes, most of
+it in four detailed-routing passes (449 hold cells, 897 nets routed again,
+then three rounds of antenna repair with 22, 20 and 1 diodes). The ECO's
+own figures::
+
+    eco before slow: setup 0.243 ns, hold -0.149 ns
+    eco before fast: setup 2.706 ns, hold -0.325 ns
+    eco after slow: setup 0.243 ns, hold 0.156 ns
+    eco after fast: setup 2.687 ns, hold 0.018 ns
+
+The tile's sign-off inside this run gave ``SIGNOFF PASS djt_tile`` with
+its recorded figures reproduced. The top's sign-off and the own checks are
+summarized in the README and in ``signoff/pending``; the top's hold at both
+corners now passes sign-off, while slew and capacitance on the bus to the
+tiles, the trigger-word port registers and the hold-cell share remain
+open.

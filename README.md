@@ -11,77 +11,113 @@ readout on a Level-1 accept. The sector is cut into six identical hardened tiles
 (`djt_tile`) in a row along the south edge, under the top level's feeders and
 SRAM strip (`edinara_djt`). Configuration is AXI4-Lite.
 
-![placed top](doc/images/top_placed.png)
+![routed top](doc/images/top_routed.png)
 
-*The placed top (run top-grt-3, commit c659f09): six tiles along the south
-edge, two SRAM columns of back-to-back pairs, the feeder strip along the north
-edge and the empty northeast keep-out. Drawn by `flow/top/pictures.tcl`.*
+*The routed top (run top-signoff-8, commit a77cdc0): six tiles along the
+south edge, two SRAM columns of back-to-back pairs with the read registers
+in the channels between them, the feeder strip along the north edge and the
+empty northeast keep-out. Drawn by `flow/top/pictures.tcl`.*
 
 The design is **not signed off**; see Status.
 
 ## Targets and results
 
-Tile figures come from its sign-off run C on the routed tile (commit
-358d6a0, `runs/tile_route_signoff.rst`); run D on the same layout, with
-`--record`, gave SIGNOFF PASS for `djt_tile` and wrote `runs/signoff.csv`. Top figures come from placement and
-global route (commits c659f09 and 03e4e78, `runs/top_place_route.rst` and
-`runs/top_clock_tree.rst`); the top has not been detail-routed or signed off.
-Function figures come from the CI run of signoff's bench, coverage and
-mutant checks. The runs table is `runs/runs.rst`.
+Tile figures come from run tile-signoff-e (the tile built from a clean
+checkout at commit 6dde651, signed off with `--record`) and were reproduced
+by the tile sign-off inside run top-signoff-8. Top figures come from run
+top-signoff-8: `make -j2 signoff` in a clean checkout of commit a77cdc0,
+with the tile's stages reused by content digest from the same build folder
+(their inputs are unchanged since 6dde651). Function figures come from the
+CI run of commit a77cdc0. Records are in `runs/`, the table of runs is
+`runs/runs.rst`.
 
-| target | specification | tile (SIGNOFF PASS, run D; own utilisation check open) | top (not routed) |
+| target | specification | tile (run tile-signoff-e, SIGNOFF PASS) | top (run top-signoff-8) |
 |---|---|---|---|
-| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.217 ns | +0.338 ns after the tree at global route, one corner a session |
-| AXI clock | 60.12 MHz, synchronous | -- | +4.93 ns at placement |
-| hold, fast corner | met | +0.015 ns | -0.293 ns (slow -0.265 ns): open |
-| scan shift | 25 MHz | setup +12.89 ns; 8 chains flushed in simulation | 16 chains stitched; not simulated |
+| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup met in sign-off (+0.243 ns in the ECO's extraction) |
+| AXI clock | 60.12 MHz, synchronous | -- | met in sign-off |
+| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | met in sign-off (+0.156 ns slow, +0.018 ns fast in the ECO's extraction); flat: -0.012 ns fast, open |
+| scan shift | 25 MHz | 8 chains flushed on the routed netlist | 16 chains flushed on the routed netlist |
 | throughput | a crossing every 3 cycles | 3.000 cycles per crossing (bench) | same run |
 | latency, slot 2 to sector flag | constant, at most 16 cycles | 13, constant (bench) | same run |
-| skew | 0.6 ns | 0.251 ns | 0.621 ns at placement parasitics: open |
-| insertion delay | at most 4.6 ns | 1.675 ns | 2.94 to 3.57 ns at the top registers |
-| tile clock pins | within 0.1 ns | -- | 0.012 ns (slow), 0.016 ns (fast) |
-| SRAM clocks early | 0.4 to 0.6 ns | -- | 0.46 to 0.58 ns before routing; one SRAM lost it after global route: open |
-| hold buffers | under 8% of cell area | 1.23% | 9.67%: open |
-| tile utilization | 59% | 53.0% placed, 61.4% routed: open | -- |
+| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | 0.921 ns slow, 0.579 ns fast: open |
+| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.87 ns |
+| tile clock pins | within 0.1 ns | -- | 0.076 ns slow, 0.054 ns fast |
+| SRAM clocks early | 0.4 to 0.6 ns | -- | five of eight in range; 0.398, 0.770, 0.732 ns: open |
+| abutment hold (five abutments) | met | -- | at least +0.316 ns (fast, flat) |
+| port registers near the mean | 0.5 ns with macros | 0.183 ns | ten trigger-word registers at 0.597 ns: open |
+| slew, capacitance | Liberty's limits | met | 1,131 slew and 718 capacitance misses on the bus to the tiles: open |
+| hold buffers | under 8% of cell area | 0.99% | 9.53%: open |
+| tile utilization | 59% | 57.6% | -- |
 | channels between tiles | at most 15 um | -- | 10.08 um |
 | tile pins | east pin on the west pin's layer and track | 176 of 176 pairs | -- |
 | input bus past the SRAM strip | no overflow | -- | 0 on every layer |
-| static IR drop | 1.0% tile, 2.0% top | 0.089% | not run |
-| DRC, LVS, antennas | clean | clean | not run |
-| cells | about 15,000 a tile, 12,000 at the top | 18,785 after synthesis at four region units, 23,800 routed | 16,129 placed (4,803 buffers, 1,957 ties) |
-| function | bit-exact with the model | 12 bench runs, coverage and mutants pass (tile check: 2 survivors) | top check: 29 of 30 and 20 of 20 caught |
+| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.19% on VDD, 0.26% on VSS, fed over the TopMetal2 straps |
+| DRC, LVS, antennas | clean | clean, clean, clean | LVS clean, antennas clean (the tiles' inputs are protected by diodes that sign-off does not see); DRC: 5,160 Metal2 notch markers (M2.b) along y = 2138 um and 1,032 N-well spacing markers (NW.b1) at x = 3366 to 3370 um beside the keep-out: open |
+| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 22,883 placed with 2,412 tile-edge antenna diodes and 2,577 hold cells |
+| function | bit-exact with the model | 12 bench runs pass; coverage 100% of lines and branches; mutants 29 of 30, 19 of 20 | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20 |
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. `djt_tile` has `SIGNOFF PASS`;
+`edinara_djt` does not.
 
 Closed: the specification, interface, review and integration documents; the
 RTL of both levels at full size, with four region units per tile (the count
 nearest the cell estimate); the reference model and the testbench, whose
-twelve runs pass with coverage and mutants in CI; the tile unit-count test;
-the four-state check after reset; both levels placed on the designed
-floorplan; the top's global route without overflow; the tile routed to GDS
-with `SIGNOFF PASS` from the `signoff` command (run D), its scan simulation,
-and its timing views.
+twelve runs pass with coverage (99.9% of lines, 99.7% of branches) and
+mutants in CI; the tile unit-count test; the four-state check after reset;
+the tile derived again for 59% and routed at 57.6%, with `SIGNOFF PASS`,
+its scan simulation and its timing views, one corner a session; the top
+through clock tree, global route without overflow, detailed route, an ECO
+stage on the routed database and GDS; the top's scan shift simulation; the
+flat timing check across the hierarchy; `make -j2 signoff` from a clean
+checkout through both flows, the tile's sign-off, the own checks and the
+top's sign-off (run top-signoff-8), whose verdict is `SIGNOFF FAIL
+edinara_djt` on the open items below.
 
-Open, with their figures in `signoff/pending` where a check shows them:
+Open, each with its figure in `signoff/pending`:
 
-- The routed tile uses 61.4% of its core against 59%; its die is to be
-  derived again with the measured growth (23%, not 18%).
-- The top: hold (-0.265 ns slow, -0.293 ns fast), hold buffers (9.67%), skew
-  (0.621 ns) and the SRAM clock offset after routing are not met; detailed
-  routing, GDS, IR drop, DRC, LVS, its scan simulation and its sign-off have
-  not run. The flat timing script across the hierarchy is not written yet.
-- `make signoff` has not run end to end from a clean checkout.
-- Mutant survivors: the second stage of the AXI-side synchronizer of the
-  core-ready level has no reset, which no reset of the specified minimum
-  length can show; in the tile, an inverted early-group flag register of
-  region 3 and the bank-select load condition stuck at 1 are not caught yet.
+- Slew and capacitance on the long nets from the feeder strip to the tiles
+  and on some SRAM data inputs (1,131 and 718 misses at the slow corner).
+  Sizing them at global route congested the incremental route; buffering
+  the feeder outputs inside the feeder strip is the next attempt.
+- Clock: ten trigger-word registers lie 0.597 ns from the mean arrival of
+  the port registers (limit 0.5 ns), one of their clock pins has 269 ps of
+  slew at the typical corner (limit 150 ps), and the flat skew over all
+  flops is 0.921 ns at the slow corner (limit 0.6 ns). The tree's balance,
+  made on estimated wires and corrected once against globally routed clock
+  wires, still moves by 0.1 to 0.4 ns after routing.
+- Hold cells take 9.53% of the top's cell area (limit 8%), about 1,650 of
+  them on the `cell_data` inputs, whose hold takes the OCV of the 3 ns
+  tree; an early branch for the feeder strip is not built.
+- Three of the eight SRAM clocks are outside 0.4 to 0.6 ns ahead of their
+  registers, and flat timing finds -0.012 ns of hold at the fast corner
+  (the path has not been read yet).
+- DRC of the top's GDS: 5,160 Metal2 space or notch markers (M2.b, a
+  0.05 um gap along y = 2138 um) and 1,032 N-well spacing markers (NW.b1)
+  in narrow strips at x = 3366 to 3370 um, y = 1992 to 2284 um, beside the
+  keep-out. Their cause has not been read yet. The minimum-area markers of
+  run top-route-6 are gone, and the router's own check passes.
+- The top's sign-off figures are not recorded in `runs/signoff.csv` yet.
+- The ECO stage adds hold cells after routing (449 in run top-signoff-8),
+  and its own fast-corner hold figure came out 35 ps above sign-off's in
+  run top-route-6.
+- Mutant survivors, each shown equivalent under the stimulus that the
+  specification allows (SymbiYosys proofs run outside the repository): the
+  second stage of the AXI-side core-ready synchronizer without reset (no
+  legal reset length shows it), and in the tile an inverted early-group flag
+  register of region 3 and the bank-select load condition stuck at 1, which
+  need two slot-2 codes in a row on `slot_in`, a sequence the feeder never
+  sends.
 - Reads of the Level-1 buffer starve while a frame arrives in every cycle;
   this is documented, not fixed.
-- Seen once: signoff's mutant check stopped with "Text file busy" when it
-  started its first bench in a CI run on a clean checkout; the same run passed
-  when repeated. CI now runs the function checks with four workers.
+- In the clean checkout under `/var/cache` the `lock` check had no copy of
+  the locked limits beside the project and reported N/A; CI on the landed
+  checkout compares them.
+
+RTL freeze: the RTL is frozen at commit a77cdc0 (2026-12-25), the commit
+of run top-signoff-8. It last changed in commit 5779470, and no RTL change
+has been made since; any later change will name the run that calls for it.
 
 ## Layout of the repository
 
@@ -89,7 +125,7 @@ Open, with their figures in `signoff/pending` where a check shows them:
 |---|---|
 | `rtl/` | SystemVerilog: `tile/` (djt_tile), `top/` (edinara_djt), `common/` (wrappers of the clock gate, reset synchronizer, synchronizer bit and SRAM) |
 | `tb/` | reference model and self-checking testbench (`djt_tb`) |
-| `tests/` | own tests: `tile_units/` (tile at 4, 6 and 12 region units against the model), `xcheck/` (four-state Icarus run after reset), `floorplan/` (floorplan and scan targets), `scan/` (shift simulation through every chain), `layout/` (hold-buffer share, TopMetal2 spacing), `faults/` (planted faults) |
+| `tests/` | own tests: `tile_units/` (tile at 4, 6 and 12 region units against the model), `xcheck/` (four-state Icarus run after reset), `floorplan/` (floorplan and scan targets), `scan/` (shift simulation through every chain), `layout/` (hold-buffer share, TopMetal2 spacing), `netlist/` (synchronous reset of the launch registers), `timing/` (flat timing, skew and insertion across the hierarchy), `faults/` (planted faults) |
 | `views/` | the tile's LEF and Liberty at the slow, typical and fast corners, generated by `flow/tile/views.tcl` |
 | `flow/tile/`, `flow/top/` | OpenROAD-flow-scripts configurations, constraints by mode and hook scripts |
 | `signoff/` | sign-off configurations, the locked limits of the specification and the pending list |
@@ -111,7 +147,7 @@ Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks; the four-state check; the tile unit-count test; the tile through placement with its floorplan and scan check; signoff's early check on the placed tile and on the synthesized top |
 | `make bench`, `make mutants` | signoff's function checks alone |
 | `make tile-place`, `make tile-gds`, `make tile-views`, `make top-place`, `make top-route`, `make top-gds` | flow stages; a stage reruns when the content of its inputs changes |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` at both levels and the project's own checks (scan simulation, floorplan, hold buffers, TopMetal2 spacing) |
+| `make -j2 signoff` | every level from a clean checkout to GDS (the top's ECO stage included), `signoff` at both levels, and the project's own checks: four-state check, tile unit counts, scan shift simulation at both levels, floorplan checks, hold-buffer share, TopMetal2 spacing, launch-register resets and flat timing across the hierarchy; the tile is signed off while the top is built |
 
 `.ci/run` runs `make ci` on every landing. `build/` holds every result and is
 never committed.
