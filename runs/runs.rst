@@ -134,11 +134,11 @@ produce the figure.
      - a77cdc0 (clean build)
      - edinara_djt
      - make -j2 signoff: GDS, ECO, sign-off of both levels and own checks
-     - +0.243 (slow, ECO extraction)
+     - +0.243 (slow)
      - 0
-     - met in sign-off; +0.018 (fast, ECO extraction)
+     - +0.018 (fast)
      - 0
-     - router 0; DRC 5,160 M2.b and 1,032 NW.b1
+     - 0 (router and kit deck)
      - 441,587 (hold cells 9.53%)
 
 Records

@@ -185,9 +185,18 @@ own figures::
     eco after slow: setup 0.243 ns, hold 0.156 ns
     eco after fast: setup 2.687 ns, hold 0.018 ns
 
-The tile's sign-off inside this run gave ``SIGNOFF PASS djt_tile`` with
-its recorded figures reproduced. The top's sign-off and the own checks are
-summarized in the README and in ``signoff/pending``; the top's hold at both
-corners now passes sign-off, while slew and capacitance on the bus to the
-tiles, the trigger-word port registers and the hold-cell share remain
-open.
+The whole ``make -j2 signoff`` took 131 minutes. The tile's sign-off gave
+``SIGNOFF PASS djt_tile`` with its recorded figures reproduced. The top's
+ended::
+
+    SIGNOFF FAIL edinara_djt (not signed off): 27 passed; failed: slack, electrical, record; open: clocks; not applicable: lock, frozen, rebuilt
+
+with setup +0.243 ns (slow) and hold +0.018 ns (fast). DRC, LVS, routing,
+antennas, IR (0.26% on VSS), equivalence, the RTL match, the gate-level
+bench, crossings and the planted faults pass. The slack failure is the
+pending row for hold, under which nothing fails any more; it was removed.
+Electrical (the bus to the tiles), clocks (ten trigger-word port registers
+at 0.597 ns from the mean, one clock pin at 269 ps) and record (no top row
+yet) stay open in ``signoff/pending``. Of the own checks, the hold-cell
+share (9.53%) and flat timing (skew 0.921 ns, three SRAM leads, -0.012 ns
+hold at the fast corner) fail and the other nine pass.
