@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: the tile's cells at 59% utilization (618.72 x 1239.84 um)
+[[goal]]
+figure = "die_area_um2"
+max = 767200

@@ -72,3 +72,9 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline at RTL freeze: six tiles at 59% utilization in a row, with the
+# SRAM strip and the feeder strip above them (3901.92 x 2536.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9897000
