@@ -22,7 +22,7 @@ TOP_INPUTS = rtl flow/top
 
 .PHONY: ci bench mutants xcheck tile-units tile-place tile-gds tile-views top-synth top-floorplan \
         top-place top-gds top-route early signoff signoff-views signoff-tile signoff-flow signoff-top \
-        signoff-own clean
+        signoff-own formal clean
 
 # the test command of the README; .ci/run calls it on every landing
 ci:
@@ -45,6 +45,10 @@ mutants:
 	signoff run signoff/edinara_djt.toml --only lock,design,bench,mutants --out build/signoff/mutants
 
 # own tests
+# equivalence of the surviving mutants, outside CI
+formal:
+	tests/formal/run.sh
+
 xcheck:
 	tests/xcheck/run.sh
 

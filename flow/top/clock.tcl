@@ -50,37 +50,27 @@ proc spread {pins port scene} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# scan flops on the far side of a sram's pins, through buffers
+# A sram's own registers, as flat timing counts them: those that launch
+# its write paths and those that capture its read data. Its clock pin must
+# be on the tree for the paths to exist.
 proc sram_registers {sram} {
+  set name [$sram getName]
   set found {}
-  set queue {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm getNet] ne "NULL" && [regexp {^A_(DOUT|DIN|ADDR|WEN|REN|MEN)} [[$iterm getMTerm] getName]]} {
-      lappend queue $iterm
+  foreach path [find_timing_paths -path_delay max -to [get_cells $name] -group_path_count 100000 \
+      -endpoint_path_count 10 -unique_paths_to_endpoint] {
+    dict set found [get_full_name [[get_property $path startpoint] instance]] 1
+  }
+  foreach path [find_timing_paths -path_delay max -from [get_cells $name] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    dict set found [get_full_name [[get_property $path endpoint] instance]] 1
+  }
+  set pins {}
+  foreach inst [dict keys $found] {
+    if {![string match u_tile* $inst] && ![string match u_sram* $inst]} {
+      lappend pins [get_pins "$inst/CLK"]
     }
   }
-  while {[llength $queue]} {
-    set iterm [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set next [expr {[$iterm isOutputSignal] ? [$net getITerms] : [list [$net getFirstOutput]]}]
-    foreach other $next {
-      if {$other eq "NULL" || $other eq $iterm} {
-        continue
-      }
-      set inst [$other getInst]
-      set master [[$inst getMaster] getName]
-      if {[$inst findITerm SCD] ne "NULL"} {
-        dict set found $inst 1
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-        lappend queue [$inst findITerm [expr {[$iterm isOutputSignal] ? "X" : "A"}]]
-      }
-    }
-  }
-  return [lmap inst [dict keys $found] {get_pins "[$inst getName]/CLK"}]
+  return $pins
 }
 
 # the tile's own insertion at a corner, midway between the shortest and the
@@ -254,6 +244,17 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 }
 set axi_registers [all_registers -clock axi_clk -clock_pins -edge_triggered]
 set reference [lindex $clk_registers 0]
+
+# the tree builder's root buffer; srams hang on its net until balanced
+set tree_net ""
+foreach iterm $clk_roots {
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set tree_net [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+if {$tree_net eq ""} {
+  error "no buffer at the root of the clk register tree"
+}
 set axi_reference [lindex $axi_registers 0]
 foreach scene $scenes {
   puts [format "clk registers at %s: mean insertion %.3f ns" $scene [mean_insertion $clk_registers clk $scene]]

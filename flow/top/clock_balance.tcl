@@ -42,8 +42,14 @@ puts "skew, pass $pass: $delayed leaf buffers delayed, $moved moved up the tree"
 set branches [tree_branches $clk_net]
 foreach sram $srams {
   set name [$sram getName]
-  set own [sram_registers $sram]
   set pin [$sram findITerm A_CLK]
+  if {[$pin getNet] eq "NULL"} {
+    $pin connect $tree_net
+  }
+  set own [sram_registers $sram]
+  if {![llength $own]} {
+    error "no registers found on the paths of $name"
+  }
   set box [$pin getBBox]
   set target [expr {[mean_insertion $own clk slow] - 0.5}]
   for {set choice 1} {$choice <= 4} {incr choice} {

@@ -71,7 +71,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_detach.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold margin after the tree: the flow's hold figure after routing came
+# out 35 ps above sign-off's at the fast corner (run top-route-6). What the
+# routed wires change beyond that is mended by the ECO stage.
+export HOLD_SLACK_MARGIN = 0.035
 
 # the flow has dropped SDC_FILE by the clock tree step, where the
 # constraints are read again on the built tree

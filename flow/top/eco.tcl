@@ -47,16 +47,25 @@ proc report_slack {label} {
 
 read_extracted
 report_slack before
+source [file join $::env(TOP_FLOW_DIR) clock_trim.tcl]
+report_clocks before
 
-# repair
-# The hold margin covers the 35 ps by which sign-off's hold at the fast
-# corner came out below this session's.
 set block [ord::get_db_block]
 set old [dict create]
 foreach inst [$block getInsts] {
   dict set old $inst [$inst getMaster]
 }
 global_route -start_incremental
+trim_clocks
+
+# Slew and capacitance on the routed wires. The long nets from the feeder
+# strip to the tiles detour round the sram columns, which the placement
+# estimate does not see.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Setup and hold. This session's hold at the fast corner matched sign-off's
+# to 1 ps in run top-signoff-8, but routing the touched nets again took
+# 32 ps from it, which the margin covers with 18 ps to spare.
 repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
 
 set changed 0
@@ -114,3 +123,4 @@ for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
 
 read_extracted
 report_slack after
+report_clocks after

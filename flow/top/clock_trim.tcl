@@ -1,0 +1,217 @@
+source [file join $::env(TOP_FLOW_DIR) plan.tcl]
+set ::tiles $tiles
+set ::srams $srams
+
+# Clock trim on the routed and extracted database, ahead of the setup and
+# hold repair. Leaves whose registers see the clock too early for the
+# block's skew budget, counted back from the latest, get delay cells
+# ahead of them, as does the tile trunk, and srams too far ahead of their
+# registers get one ahead of their clock pin. Late leaves can't be mended
+# here and are only reported.
+set ::trim_skew 0.55
+set ::trim_lead {0.42 0.56}
+
+# The tile's view gives its registers' clock paths from its pin. Flat
+# timing read the latest of them 0.11 ns later at the slow corner (run
+# top-signoff-8), which is added here.
+set ::trim_view_late {slow 0.11 fast 0.0}
+
+proc trim_arrival {pin scene} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $scene} {
+        lappend times [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc trim_view_paths {scene} {
+  set view [lsearch -inline [set ::env([string toupper $scene]_LIB_FILES)] */djt_tile_$scene.lib]
+  set reader [open $view]
+  set text [read $reader]
+  close $reader
+  set start [string first {pin("clk")} $text]
+  set text [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> shortest
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> longest
+  return [list $shortest [expr {$longest + [dict get $::trim_view_late $scene]}]]
+}
+
+proc trim_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {![string match u_tile* $name] && ![string match u_sram* $name]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# the registers on a sram's write and read paths, as flat timing counts them
+proc trim_sram_registers {sram} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -to [get_cells $sram] -group_path_count 100000 \
+      -endpoint_path_count 10 -unique_paths_to_endpoint] {
+    dict set found [get_full_name [[get_property $path startpoint] instance]] 1
+  }
+  foreach path [find_timing_paths -path_delay max -from [get_cells $sram] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    dict set found [get_full_name [[get_property $path endpoint] instance]] 1
+  }
+  set pins {}
+  foreach inst [dict keys $found] {
+    if {![string match u_tile* $inst] && ![string match u_sram* $inst]} {
+      lappend pins [get_pins "$inst/CLK"]
+    }
+  }
+  return $pins
+}
+
+proc trim_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# earliest and latest tile register at a scene, from the pins and the view
+proc trim_tile_range {scene} {
+  set pins [lmap tile $::tiles {get_pins "[$tile getName]/clk"}]
+  set times [lmap pin $pins {trim_arrival $pin $scene}]
+  lassign [trim_view_paths $scene] shortest longest
+  return [list [expr {[tcl::mathfunc::min {*}$times] + $shortest}] [expr {[tcl::mathfunc::max {*}$times] + $longest}] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+proc report_clocks {label} {
+  sta::worst_slack -max
+  set registers [trim_registers]
+  foreach scene {slow fast} {
+    set times [lmap pin $registers {trim_arrival $pin $scene}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [trim_mean $times]
+    lassign [trim_tile_range $scene] tile_low tile_high tile_spread
+    set skew [expr {max($high, $tile_high) - min($low, $tile_low)}]
+    puts [format "clocks %s %s: top registers %.3f to %.3f ns, mean %.3f, farthest from it %.3f; tiles %.3f to %.3f (pins within %.3f); skew %.3f" \
+      $label $scene $low $high $mean [expr {max($high - $mean, $mean - $low)}] $tile_low $tile_high $tile_spread $skew]
+    foreach sram $::srams {
+      set name [$sram getName]
+      set own [trim_sram_registers $name]
+      set lead [expr {[trim_mean [lmap pin $own {trim_arrival $pin $scene}]] - [trim_arrival [get_pins $name/A_CLK] $scene]}]
+      puts [format "clocks %s %s: %s %.3f ns ahead of its %d registers" $label $scene $name $lead [llength $own]]
+    }
+  }
+}
+
+# Delay cells ahead of a load pin until it is later by the given delay at
+# the slow corner. Each cell's own delay is measured once it is in.
+set ::trim_step [dict create sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.09]
+set ::trim_count 0
+proc trim_delay {iterm delay} {
+  set reached 0.0
+  while {1} {
+    set remaining [expr {$delay - $reached}]
+    set master ""
+    dict for {name step} $::trim_step {
+      if {$step <= $remaining + 0.3 * $step} {
+        set master $name
+        break
+      }
+    }
+    if {$master eq ""} {
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set name trim_delay_[incr ::trim_count]
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+    $net setSigType CLOCK
+    set parent [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm A] connect $parent
+    [$cell findITerm X] connect $net
+    sta::worst_slack -max
+    set step [expr {[trim_arrival [get_pins $name/X] slow] - [trim_arrival [get_pins $name/A] slow]}]
+    dict set ::trim_step $master $step
+    set reached [expr {$reached + $step}]
+  }
+  return $reached
+}
+
+proc trim_clocks {} {
+  sta::worst_slack -max
+  set registers [trim_registers]
+  set times [dict create]
+  foreach pin $registers {
+    dict set times [get_full_name $pin] [trim_arrival $pin slow]
+  }
+  lassign [trim_tile_range slow] tile_low tile_high
+  set late [tcl::mathfunc::max {*}[dict values $times]]
+  set early [expr {$late - $::trim_skew}]
+
+  # The tiles follow the latest top register when it is more than the
+  # budget behind their earliest: the whole tile trunk is delayed, which
+  # keeps the tile pins together.
+  if {$tile_low < $early && $tile_high < $late} {
+    set reached [trim_delay [[[ord::get_db_block] findInst tile_trunk_1] findITerm A] \
+      [expr {min($early - $tile_low + 0.02, $late - $tile_high)}]]
+    puts [format "clock trim: tiles %.3f to %.3f ns, trunk delayed by %.3f ns" $tile_low $tile_high $reached]
+  }
+
+  # leaves by the buffer that drives their registers
+  set leaves [dict create]
+  foreach pin $registers {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [file dirname [get_full_name $driver]] [get_full_name $pin]
+  }
+  set added [dict create]
+  set count 0
+  set late_leaves 0
+  dict for {leaf pins} $leaves {
+    set inst [[ord::get_db_block] findInst $leaf]
+    if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
+      continue
+    }
+    set first [tcl::mathfunc::min {*}[lmap pin $pins {dict get $times $pin}]]
+    set last [tcl::mathfunc::max {*}[lmap pin $pins {dict get $times $pin}]]
+    if {$last > $tile_low + $::trim_skew} {
+      incr late_leaves
+    }
+    if {$first >= $early} {
+      continue
+    }
+    set reached [trim_delay [$inst findITerm A] [expr {$early - $first + 0.02}]]
+    foreach pin $pins {
+      dict set added $pin $reached
+    }
+    incr count
+  }
+  puts [format "clock trim: registers from %.3f ns, %d leaves delayed, %d leaves later than %.3f ns left as they are" \
+    $early $count $late_leaves [expr {$tile_low + $::trim_skew}]]
+
+  # srams against their registers as the leaf delays move them
+  foreach sram $::srams {
+    set name [$sram getName]
+    set own [lmap pin [trim_sram_registers $name] {get_full_name $pin}]
+    set mean [trim_mean [lmap pin $own {expr {[dict get $times $pin] + ([dict exists $added $pin] ? [dict get $added $pin] : 0)}}]]
+    set lead [expr {$mean - [trim_arrival [get_pins $name/A_CLK] slow]}]
+    lassign $::trim_lead low high
+    if {$lead > $high} {
+      set reached [trim_delay [$sram findITerm A_CLK] [expr {$lead - ($low + $high) / 2}]]
+      puts [format "clock trim: %s %.3f ns ahead, clock delayed by %.3f ns" $name $lead $reached]
+    } elseif {$lead < $low} {
+      puts [format "clock trim: %s %.3f ns ahead, left as it is" $name $lead]
+    }
+  }
+}
