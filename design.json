@@ -71,7 +71,7 @@
    "+test=random +seed=2",
    "+test=random +seed=3",
    "+test=config +seed=4",
-   "+test=reset +seed=6",
+   "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
    "+test=readout +seed=7"
   ]
  },

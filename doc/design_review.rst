@@ -2,16 +2,21 @@
 Edinara-DJT design review
 =========================
 
-Before any design work the plan of the block was reviewed against the requirements by reviewers who
-had no part in it. They worked concrete cases through it and recomputed its budgets, and each fault
-below comes with its failing case. Rows R1 to R14 are that review. Rows S1 to S5 were found in a
+Before any design work the plan of the block was reviewed against the requirements. The review worked
+concrete cases through it and recomputed its budgets, and each fault below comes with its failing
+case. Rows R1 to R14 are that review. Rows S1 to S5 were found in a
 second reading of the plan and the requirements, rows D1 to D3 record where the design now differs
 from the plan, with the reason, and row L1 records a limit of the design as built that is documented
 rather than fixed. Edinara-DJT specification carries the plan with these fixes.
 
-Bench runs are named by their plusargs, and the tile test is ``tests/tile_units``, which checks tiles
-0, 2 and 5 against the model at 4, 6 and 12 region units. Runs marked as passing pass on the current
-RTL. Flow and sign-off runs are named as in the runs table.
+Bench runs are named by their plusargs, and a test with two runs (``test=reset``, ``test=readout``,
+``test=config``, ``test=random``) is named once for both. Bench results are those of the testbench as it
+stands on the frozen RTL, where all twelve runs pass. Rows S5 and L1 are covered by the cases
+``reset_pair`` in ``test=reset`` and ``level1_frame_storm`` in ``test=frame`` and ``test=readout``. The
+tile test is ``tests/tile_units``, which checks tiles 0, 2 and 5 against the model at 4, 6 and 12 region
+units, and its result is that of run top-signoff-8. Layout and timing results also come from run
+top-signoff-8 (sign-off of both levels, flat timing and the project's own checks), and runs are named
+as in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +35,8 @@ RTL. Flow and sign-off runs are named as in the runs table.
        every unit count.
      - Two banks of 24 towers of 23 bits. A crossing's regions read its own bank while the next
        crossing fills the other (bank rule in D3).
-     - ``test=workload`` with new data in every crossing, and the tile test at 4, 6 and 12 region
-       units on back-to-back crossings against the model (both pass)
+     - ``test=workload`` with new data in every crossing, and the tile test on back-to-back crossings
+       at 4, 6 and 12 region units: pass
    * - R2
      - serious
      - At an ``l1a_latency`` of 500 and eight accepts in consecutive crossings, a record is written
@@ -42,7 +47,7 @@ RTL. Flow and sign-off runs are named as in the runs table.
        request whose address was written again, or whose crossing precedes the last reset, is read
        out as zeros with ``ro_error`` and counted.
      - ``test=readout`` at an ``l1a_latency`` of 480 with eight back-to-back accepts, and with
-       ``ro_ready`` held low until an overrun (passes)
+       ``ro_ready`` held low until an overrun: pass
    * - R3
      - serious
      - A broadcast write of ``delay_threshold`` reaches ``u_tile0`` at r + 1 and ``u_tile5`` at r + 6.
@@ -51,7 +56,7 @@ RTL. Flow and sign-off runs are named as in the runs table.
      - Tile ``k`` holds a write for ``5 - k`` cycles, and each stage commits it at the boundary of the
        same crossing. The interface names that crossing relative to the AXI handshake (D = 8).
      - ``test=config``, writes of lane and region settings during traffic at every slot phase,
-       compared crossing by crossing with the model (passes)
+       compared crossing by crossing with the model: pass
    * - R4
      - serious
      - A core reset while a read of ``u_tile5`` is on the chain clears the chain, and the slave waits
@@ -61,7 +66,7 @@ RTL. Flow and sign-off runs are named as in the runs table.
        nothing and completes an accepted access with SLVERR. Each request carries a one-bit tag, and
        only a response with the expected tag completes it (see also S4).
      - ``test=reset``, each reset alone and both together while a read and a write are on the chain,
-       then an access in the first cycle after each reset ends (passes)
+       then an access in the first cycle after each reset ends: pass
    * - R5
      - serious
      - An AXI reset clears the slave's request register between edges while ``u_tile0`` captures it
@@ -69,10 +74,9 @@ RTL. Flow and sign-off runs are named as in the runs table.
        in every tile if it falls in the broadcast range. A core reset does the same to the response.
      - The registers that launch into the other domain (request register, response register,
        core-in-reset flag) are reset synchronously (see also S2).
-     - ``test=reset`` with each reset asserted in each cycle of a transfer (passes), and
-       ``tests/netlist/launch_resets.sh`` on the top's database, which finds ``RESET_B`` tied high on
-       all 86 flops of these registers (passes on the global-route database; planted fault
-       ``launch_reset_async`` fails it)
+     - ``test=reset`` with each reset asserted in each cycle of a transfer: pass.
+       ``tests/netlist/launch_resets.sh`` in run top-signoff-8 finds ``RESET_B`` tied high on all 86
+       flops of these registers: pass (the planted fault ``launch_reset_async`` fails it)
    * - R6
      - serious
      - Hold across a tile abutment at 0.6 ns of skew. About 0.51 ns remain before skew, so the margin
@@ -80,20 +84,18 @@ RTL. Flow and sign-off runs are named as in the runs table.
        repair point in the top.
      - Adjacent tile clock pins within 0.1 ns at every corner. The tile's constraints give its west and
        east inputs a minimum input delay, and the receiving tile adds the delay.
-     - Flat timing of the block at both corners with hold on all five abutments, and a report of the
-       skew between tile clock pins: ``tests/timing/run.sh`` on the routed top (runs table, record
-       ``top_route_signoff.rst``)
+     - Flat timing (``tests/timing/run.sh``) in run top-signoff-8: abutment hold at least +1.087 ns
+       slow and +0.316 ns fast, tile clock pins within 0.076 ns slow and 0.054 ns fast: pass. Skew over
+       all flops 0.921 ns at the slow corner against 0.6 ns: fail. Hold -0.012 ns on one path at the
+       fast corner, not an abutment: fail
    * - R7
      - serious
      - A tile of 520 by 925 um holds 283,800 um2 of cells at 59%. Its flops alone take 69%, and with
        logic and growth it lands near 78%.
      - Tiles of about 580 by 1,120 um and an outline of about 3,600 by 2,400 um, derived again from
        the first synthesis.
-     - The flow's first synthesis with four region units (18,785 cells without ABC buffers, scan
-       netlist about 358,000 um2) set the tile at 618.72 by 1183.14 um, which routed at 61.4% (run
-       tile-signoff-c). With the measured growth of 23% the tile is 618.72 by 1239.84 um and the
-       outline 3901.92 by 2536.38 um; the routed tile uses 57.6% of its core (run tile-signoff-e,
-       floorplan check passes).
+     - Floorplan checks in run top-signoff-8: the tile of 618.72 by 1239.84 um uses 57.6% of its core
+       (limit 59%), and the outline is 3901.9 by 2536.4 um: pass
    * - R8
      - serious
      - With the east SRAM column centred at three quarters of the width, a neck of 108 um (449
@@ -101,44 +103,45 @@ RTL. Flow and sign-off runs are named as in the runs table.
        83% of its tracks.
      - The east column is placed at least 230 um from the keep-out, and the south channel is about
        150 um.
-     - Global route of the top with the whole bus: no overflow on any layer (run top-grt-3 in the
-       runs table, congestion map in the runs record)
+     - Global route of the top with the whole bus in run top-signoff-8: no overflow on any layer:
+       pass. The routed bus to the tiles misses slew on 1,131 pins and capacitance on 718 at the slow
+       corner (sign-off, electrical): fail
    * - R9
      - serious
      - SRAM write hold at the slow corner (``A_DIN`` 1.06 ns, ``A_ADDR`` 0.85 ns) needs about 17,200 um2
        of delay cells at zero skew, about 74% of the top's hold-buffer budget.
      - SRAM clock pins 0.4 to 0.6 ns ahead of their write registers. The read path keeps about 0.4 ns.
        The 8% bound holds at each level.
-     - Tree report of the SRAM clock arrivals against their registers (``flow/top/clock.tcl``), SRAM
-       read and write slack at both corners and the SRAM clock offsets in flat timing, and the
-       hold-buffer area at each level (``tests/layout/hold_buffers.sh``); results in the runs record
-       ``top_route_signoff.rst``
+     - Run top-signoff-8, flat timing: SRAM write hold +0.103 ns slow and +0.031 ns fast, read setup
+       +0.941 ns slow: pass. SRAM clock lead 0.398 ns (``u_sram1``), 0.770 ns (``u_sram5``) and
+       0.732 ns (``u_sram6``) against 0.4 to 0.6 ns, the other five in range: fail. Hold cells 9.53% of
+       the top's cell area against 8%: fail (the tile passes)
    * - R10
      - minor
      - Tying all west inputs of ``u_tile0`` to zero would also tie ``cfg_req_in``, and no configuration
        would reach a tile.
      - Only ``nbr_w_in`` of ``u_tile0``, and ``nbr_e_in`` and ``cfg_rsp_in`` of ``u_tile5``, are tied.
-     - ``test=config``, a write and a read of a register in every tile (passes)
+     - ``test=config``, a write and a read of a register in every tile: pass
    * - R11
      - minor
      - The first four record bits of tile 3 lie in SRAM 3, so SRAMs 0 to 3 do not hold exactly the
        west half of the sector.
      - The split is stated (SRAM ``b`` holds record bits ``[64*b +: 64]``).
-     - ``test=readout``, all eight beats compared with the model (passes)
+     - ``test=readout``, all eight beats compared with the model: pass
    * - R12
      - minor
      - After a reset a free-running slot count meets the first ``cell_frame`` off phase in two resets
        of three. That sets the error bit, cuts a crossing, and unaligned crossings give trigger words.
      - Nothing is processed until the first frame, which aligns the count without an error.
      - ``test=frame`` with the first frame at each of the three phases, checking the status bits and
-       that no trigger word precedes the first complete crossing (passes)
+       that no trigger word precedes the first complete crossing: pass
    * - R13
      - minor
      - An accept dropped on a full queue gives no beats and no sign in the stream, so a receiver that
        counts records per accept slips by one.
      - ``ro_busy`` warns two places ahead, and drops are counted in DROP_COUNT.
-     - ``test=readout`` with a burst of accepts beyond the queue, checking ``ro_busy`` and the counter
-       (passes)
+     - ``test=readout`` with a burst of accepts beyond the queue, checking ``ro_busy`` and the counter:
+       pass
    * - R14
      - minor
      - The chip's divider delays ``axi_clk`` by its clock-to-output delay (0.12 to 0.39 ns), which the
@@ -146,8 +149,8 @@ RTL. Flow and sign-off runs are named as in the runs table.
        about 0.09 ns at the slow corner and -0.03 ns at the fast corner.
      - The constraints give ``axi_clk`` a source latency of 0 to 0.5 ns, repaired at both ends, and
        the integration notes state the window.
-     - Sign-off timing in ``func`` at both corners with that latency (sign-off runs of the top in
-       the runs table)
+     - Sign-off timing in ``func`` with that latency in run top-signoff-8: setup +0.243 ns slow, hold
+       +0.018 ns fast: pass
    * - S1
      - wrong as stated
      - Port budgets counted from the clock at the port ignore the clock insertion. Every port register
@@ -161,9 +164,10 @@ RTL. Flow and sign-off runs are named as in the runs table.
        the period arises. What remains is the spread of the port registers around their mean, which
        sign-off holds within 2% of the period or 300 ps, and OCV on the insertion, which hold repair
        covers with a few delay cells where needed.
-     - Sign-off port budgets and skew at the port registers at both corners (sign-off runs of the
-       top). The OCV of the 3 ns tree still puts a delay cell on nearly every cell input (about 6%
-       of the top's cell area, runs record ``top_route_signoff.rst``), more than this row expected
+     - Sign-off in run top-signoff-8: port budgets met at every corner: pass. Port registers 0.597 ns
+       from their mean at the slow corner (ten trigger-word registers) against 0.5 ns: fail. The OCV of
+       the 3 ns tree puts a delay cell on nearly every cell input, and hold cells take 9.53% of the
+       top's cell area against 8%: fail
    * - S2
      - serious
      - A reset synchronizer that only delays the release lets the internal reset assert between
@@ -171,8 +175,8 @@ RTL. Flow and sign-off runs are named as in the runs table.
        not at others, and the other domain captures a half-cleared request or response.
      - Fixed. ``djt_reset_sync`` takes both the assertion and the release through its two flops, so
        the internal reset changes only just after a clock edge and its paths are timed.
-     - ``test=reset`` with each reset asserted in each cycle of a transfer (passes), and sign-off
-       timing of the reset paths (recovery and removal pass in the top's sign-off runs)
+     - ``test=reset`` with each reset asserted in each cycle of a transfer: pass. Recovery and removal
+       in sign-off of run top-signoff-8, at least +0.809 ns and +0.258 ns: pass
    * - S3
      - serious
      - A cut crossing wrote no record, so its address still held the record of the crossing 512
@@ -180,7 +184,7 @@ RTL. Flow and sign-off runs are named as in the runs table.
        as the requested one without an error.
      - Fixed. A cut crossing keeps its number, and its record is written as all ones. A readout of it
        gives zeros with ``ro_error`` and is counted in READOUT_ERROR_COUNT.
-     - ``test=frame`` with accepts for cut crossings (passes)
+     - ``test=frame`` with accepts for cut crossings: pass
    * - S4
      - serious
      - After an AXI reset the slave's tag starts again, and the response of an access still on the
@@ -188,7 +192,7 @@ RTL. Flow and sign-off runs are named as in the runs table.
        data.
      - Fixed. After an AXI reset the slave takes no new access until the bridge reports idle.
      - ``test=reset`` with an AXI reset while a read and a write are on the chain, then an access in
-       the first cycle after the reset ends (passes)
+       the first cycle after the reset ends: pass
    * - S5
      - minor
      - The slave's copy of the core-in-reset flag is cleared by the AXI reset. When both resets are
@@ -200,23 +204,26 @@ RTL. Flow and sign-off runs are named as in the runs table.
      - Fixed. The slave's synchronizer carries core ready, which the AXI reset clears to not ready,
        so after an AXI reset the slave treats the core as in reset until it has sampled the real state
        twice.
-     - ``test=reset`` with both resets asserted together at the minimum length in every other cycle
-       of a transfer, so that they end within one core cycle of each other (passes). End offsets of
-       two to four core cycles are not run yet.
+     - ``test=reset``: both resets together in every other cycle of a transfer, and case
+       ``reset_pair``, both at the minimum length ending two, three and four core cycles apart in both
+       orders (twelve pairs from a running state with settings changed and an access on its way, and
+       one pair at power-up from random register values in each run). The access held through both is
+       taken at the first edge allowed, the later of B + 2 and g + 10, with the right response and
+       data, and every setting, counter and ``frame_error`` reads back cleared: pass
    * - D1
      - change
      - The plan's neighbor word of 52 bits also carried the prompt counts, which no region uses.
      - The neighbor word is 46 bits, two towers of 23 bits (``prompt_et``, ``delayed_et``,
        ``delayed_count``).
-     - ``test=edges`` with regions across every tile boundary and the sector edges, and the tile test
-       (both pass)
+     - ``test=edges`` with regions across every tile boundary and the sector edges, and the tile test:
+       pass
    * - D2
      - change
      - The plan sent tower counts out on ``tower_out`` as each slot completed. Holding them at the top
        from slot completion to the record write would need three 432-bit buffers.
      - The tile sends the counts from the tower store at F + 8 to F + 10, each row at the edge at
        which the crossing two later overwrites it.
-     - ``test=workload`` and ``test=readout``, records compared with the model (both pass)
+     - ``test=workload`` and ``test=readout``, records compared with the model: pass
    * - D3
      - change
      - The plan chose the tower-store bank by crossing parity. A cut crossing followed by a complete
@@ -224,15 +231,19 @@ RTL. Flow and sign-off runs are named as in the runs table.
        while its regions read the bank from F + 6 to F + 8.
      - A crossing uses the bank opposite to the one of the last crossing that completed, so a cut
        crossing's bank is used again by the next crossing.
-     - ``test=frame`` with cuts between complete crossings, and the tile test with cuts and idle gaps
-       (both pass)
+     - ``test=frame`` with cuts between complete crossings, and the tile test with cuts and idle gaps:
+       pass
    * - L1
      - minor
      - Reads of the Level-1 buffer need an edge without a record write. A ``cell_frame`` in every cycle
        cuts every crossing after one slot, each cut writes its mark record, and every edge then
        carries a write. No request is read while it lasts, the queue fills, and further accepts are
        dropped.
-     - None. The limit is documented in Edinara-DJT interface, section Readout timing. Once the frames
-       space out again the queue is served, and requests whose records were overwritten meanwhile
-       read out as errors.
-     - No run
+     - None. The limit is documented in Edinara-DJT interface, section Readout timing, and Edinara-DJT
+       specification, section Queue and readout. Once the frames space out again the queue is served,
+       and requests whose records were overwritten meanwhile read out as errors.
+     - Case ``level1_frame_storm`` during accept traffic in ``test=frame`` (80 to 120 cycles of frames)
+       and ``test=readout`` (560 to 640 cycles, longer than the buffer). No read from the first mark
+       record to the last, the queue full with drops, no trigger word, ``frame_error`` set, the first
+       read at the edge after the last mark, then every waiting request read out against the model:
+       pass

@@ -331,6 +331,11 @@ edge, SRAM 0 first. A stale entry, a request with ``c < 0`` or a record with the
 bits 2:0 is sent as zeros with ``ro_error``. The timing at the ports, the error rule and the limit on
 reads while every edge carries a write are given in Edinara-DJT interface, section Readout.
 
+While a frame arrives in every cycle, the crossing number grows by one per cycle and each crossing is
+cut after one slot, so a mark record is written at every edge until 14 edges after the last frame. A
+readout already read from the SRAMs sends all its beats meanwhile, and the head request is read at the
+earliest at the next edge.
+
 Configuration slave and bridge
 ------------------------------
 
@@ -619,6 +624,48 @@ the requirement into the clock tree. The write setup into the SRAM loses the sam
 macro's negative setup requirement absorbs. The read path from the SRAM to its read registers is
 estimated to keep about 0.4 ns of slack with the early clock. The upper end of 0.6 ns stays within the
 block's skew target. The hold-buffer bound of 8% of cell area holds at each level.
+
+Skew budget
+-----------
+
+The 0.6 ns skew target covers every flip-flop of the block, measured flat. The tiles' registers see
+the clock at the tile pin plus the tile's own insertion, whose spread the tile's timing views give as
+1.137 to 1.422 ns at the slow corner and 0.521 to 0.663 ns at the fast corner. Flat timing of the
+routed block read the latest tile register 0.11 ns later than the view at the slow corner (run
+top-signoff-8). With the tile pins within 0.1 ns of each other, the tiles' registers spanned 0.36 ns
+at the slow corner and 0.19 ns at the fast corner in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - slow (ns)
+     - fast (ns)
+   * - tile registers, pins included (run top-signoff-8)
+     - 0.36
+     - 0.19
+   * - top registers outside the tiles' span, both sides together
+     - 0.19
+     - 0.36
+   * - guard kept by the clock trim
+     - 0.05
+     - 0.05
+   * - block skew
+     - 0.60
+     - 0.60
+
+The top registers must therefore lie within 0.6 ns of the latest tile register and of the earliest,
+that is in a window 0.84 ns wide at the slow corner that contains the tiles' span. The clock trim on
+the routed database counts the window back from the latest top register, with a guard of 0.05 ns
+(0.55 ns in all). It delays every leaf that feeds a register earlier than that, and delays the tile
+trunk as a whole when the tiles' earliest register falls before it, so that adjacent tile pins stay
+together. The SRAM clock pins are not flip-flops and lie outside this sum. Their lead of 0.4 to 0.6 ns
+is set against the mean of their own registers after the leaves have been trimmed.
+
+The feeder strip is not clocked early in this build. With the port registers held within 0.5 ns of
+their mean, the window above would allow the strip to sit up to about 0.25 ns before the mean at the
+slow corner, which would cut the hold delay needed on the ``cell_data`` inputs.
 
 Synthesized figures
 -------------------

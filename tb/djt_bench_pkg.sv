@@ -192,6 +192,15 @@ package djt_bench_pkg;
     int reset_responses_either;
     int reset_responses_slverr;
     int ro_busy_seen;
+    logic [79:0] model_trig_word;
+    int trigger_edges[$];
+    int beat0_edges[$];
+    bit beat0_errors[$];
+    logic previous_ro_valid;
+    logic previous_ro_ready;
+    bit port_beat_first;
+    int changed_registers[$];
+    int power_up_offset;
 
     // stimulus controls, set by the tests between edges
     int data_profile;
@@ -199,6 +208,9 @@ package djt_bench_pkg;
     int first_frame_delay;
     int cut_request;
     int frame_storm;
+    int storm_first_edge;
+    int storm_first_cut;
+    int storm_last_edge;
     int l1a_per_mille;
     int l1a_max_outstanding;
     int l1a_burst;
@@ -259,6 +271,14 @@ package djt_bench_pkg;
       axi_level_previous = 1'b1;
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
       repeat (4) void'(random32());
+      case (seed % 6)
+        0: power_up_offset = 2;
+        1: power_up_offset = -2;
+        2: power_up_offset = 3;
+        3: power_up_offset = -3;
+        4: power_up_offset = 4;
+        default: power_up_offset = -4;
+      endcase
       drive_rst_n = 1'b1;
       drive_cell_data = '0;
       drive_cell_frame = 1'b0;
@@ -276,6 +296,13 @@ package djt_bench_pkg;
       drive_rready = 1'b0;
       core_sync_first = 1'b1;
       core_internal_rst_n = 1'b1;
+      model_trig_word = '0;
+      previous_ro_valid = 1'b0;
+      previous_ro_ready = 1'b0;
+      port_beat_first = 1'b1;
+      storm_first_edge = -1;
+      storm_first_cut = -1;
+      storm_last_edge = -1;
       axi_sync_first = 1'b1;
       axi_internal_rst_n = 1'b1;
       model_core_clear(0);
@@ -603,9 +630,14 @@ package djt_bench_pkg;
       if (in_reset) begin
         if (sampled_trig_valid !== 1'b0)
           fail("trig_valid not low while the core is in reset");
+        if (sampled_trig_word !== 80'd0)
+          fail($sformatf("trig_word %h while the core is in reset", sampled_trig_word));
+        model_trig_word = '0;
         return;
       end
       if (sampled_trig_valid === 1'b1) begin
+        model_trig_word = sampled_trig_word;
+        trigger_edges.push_back(registered);
         if (expected_triggers.size() == 0) begin
           fail($sformatf("unexpected trigger word %h", sampled_trig_word));
         end else begin
@@ -633,6 +665,9 @@ package djt_bench_pkg;
         end
       end else if (sampled_trig_valid !== 1'b0) begin
         fail("trig_valid unknown");
+      end else if (sampled_trig_word !== model_trig_word) begin
+        fail($sformatf("trig_word changed to %h without trig_valid, last word %h", sampled_trig_word,
+                       model_trig_word));
       end
       while (expected_triggers.size() > 0 && expected_triggers[0].slot2_edge + 16 < registered) begin
         fail($sformatf("crossing %0d: trigger word missing", expected_triggers[0].crossing));
@@ -677,6 +712,19 @@ package djt_bench_pkg;
       if (sampled_ro_busy !== expected_busy)
         fail($sformatf("after edge %0d: ro_busy %b, expected %b with %0d requests waiting", edge_index - 1,
                        sampled_ro_busy, expected_busy, requests.size()));
+
+      // beats as loaded at the port, beat 0 of each readout with its edge and error flag
+      if (in_reset) begin
+        port_beat_first = 1'b1;
+      end else if (sampled_ro_valid === 1'b1 && (previous_ro_valid !== 1'b1 || previous_ro_ready === 1'b1)) begin
+        if (port_beat_first) begin
+          beat0_edges.push_back(edge_index - 1);
+          beat0_errors.push_back(sampled_ro_error);
+        end
+        port_beat_first = sampled_ro_last;
+      end
+      previous_ro_valid = in_reset ? 1'b0 : sampled_ro_valid;
+      previous_ro_ready = drive_ro_ready;
     endfunction
 
     // one core edge
@@ -873,7 +921,8 @@ package djt_bench_pkg;
       end
       drive_cell_data = make_slot(due);
 
-      if (drive_rst_n == 1'b0) begin
+      // the internal reset still holds two edges after the port rises, so junk is driven there too
+      if (drive_rst_n == 1'b0 || (junk_in_reset && !capture_next)) begin
         frame = junk_in_reset && chance(30);
         request_l1a = junk_in_reset && chance(30);
       end else begin
@@ -883,6 +932,11 @@ package djt_bench_pkg;
             cut_request = 0;
           end else if (frame_storm > 0) begin
             frame = 1'b1;
+            if (storm_first_edge < 0)
+              storm_first_edge = next_edge;
+            if (storm_first_cut < 0 && due != 0)
+              storm_first_cut = next_edge;
+            storm_last_edge = next_edge;
             frame_storm--;
           end else begin
             frame = due == 0 && chance(frame_percent);
@@ -2037,7 +2091,157 @@ package djt_bench_pkg;
       l1a_per_mille = 30;
       ro_ready_percent = 75;
       wait_crossings(60);
+
+      // frames in every cycle for longer than the buffer, so the waiting records are overwritten
+      // run last, because the marks then fill every address and would hide a wrong read of an older record
+      while (model_crossing < 260)
+        wait_edges(3);
+      level1_frame_storm(random_range(560, 640), 200, 1'b1);
       quiet_traffic();
+    endtask
+
+    function logic [31:0] reset_value(input int index);
+      regs_t regs;
+      regs = regs_reset();
+      return regs[index];
+    endfunction
+
+    // a setting inside the field mask that differs from the reset value
+    function logic [31:0] changed_setting(input int index);
+      logic [31:0] value;
+      value = random_setting(index) & reg_field_mask(index);
+      if (value == reset_value(index))
+        value ^= 32'h1;
+      return value;
+    endfunction
+
+    // a state far from reset: settings changed, frame_error set, both counters counted, the queue full behind
+    // a stalled readout and an access on its way
+    task reset_pair_setup();
+      changed_registers.delete();
+      l1a_per_mille = 30;
+      ro_ready_percent = 80;
+      if (model_crossing > 400)
+        core_reset(8);
+      wait_aligned(1);
+      axi_write(16'h0008, 32'd480);
+      changed_registers.push_back(REG_L1A_LATENCY);
+      changed_registers.push_back(REG_SECTOR_COUNT_MIN);
+      changed_registers.push_back(REG_REGION_MASK0 + random_range(0, 2));
+      changed_registers.push_back(REG_DEPTH_CFG + random_range(0, 3));
+      changed_registers.push_back(REG_WALK + random_range(0, 15));
+      changed_registers.push_back(chance(50) ? REG_REGION_COUNT_MIN : REG_REGION_ET);
+      changed_registers.push_back(REG_OFFSET + random_range(0, 11));
+      changed_registers.push_back(REG_OFFSET + 60 + random_range(0, 11));
+      for (int i = 1; i < changed_registers.size(); i++)
+        axi_write(reg_address(changed_registers[i]), changed_setting(changed_registers[i]));
+      cut_request = random_range(1, 2);
+      wait_crossings(3);
+
+      // accepts for crossings before the last reset are read at once, as errors
+      ro_ready_hold_low = 1'b1;
+      issue_l1a(11);
+      wait_edges(4);
+      if (model_drop_count == 0 || model_readout_error_count == 0 || !model_frame_error)
+        fail($sformatf("state before the resets: DROP_COUNT %0d, READOUT_ERROR_COUNT %0d, frame_error %0d",
+                       model_drop_count, model_readout_error_count, model_frame_error));
+
+      case (random_range(0, 2))
+        0: void'(axi_issue(AXI_READ, 16'd0, 32'd0, 4'd0, 16'h1524, 0, 1'b1));
+        1: void'(axi_issue(AXI_WRITE, 16'h0150, 32'd5, 4'hF, 16'd0, random_range(-1, 1), 1'b1));
+        default: void'(axi_issue(AXI_READ, 16'd0, 32'd0, 4'd0, 16'h0008, 0, 1'b1));
+      endcase
+      while (axi_queue.size() > 0)
+        wait_edges(1);
+      wait_edges(random_range(0, 16));
+    endtask
+
+    // both resets at the minimum length, the core reset starting and ending offset core cycles after the AXI
+    // reset, then an access held through both and taken at the first edge the slave allows
+    task reset_pair(input int offset, input int first_kind);
+      int axi_start, axi_high, core_high, core_ready_edge, expected_edge, handshake, id, index, limit;
+      logic [31:0] value, data;
+      logic [1:0] response;
+      bit write;
+
+      axi_start = current_edge + (offset < 0 ? -offset : 0);
+      axi_start += axi_start % 2;
+      if (offset < 0) begin
+        wait_until_edge(axi_start + offset);
+        core_reset_request = 8;
+      end
+      wait_until_edge(axi_start);
+      axi_reset_request = 4;
+      if (offset >= 0) begin
+        wait_until_edge(axi_start + offset);
+        core_reset_request = 8;
+      end
+
+      // first edges that sample each port high, and the first handshake after both (B + 2 and g + 10)
+      axi_high = axi_start + 10;
+      core_high = axi_start + offset + 9;
+      core_ready_edge = core_high + 7 + (core_high + 7) % 2;
+      expected_edge = axi_high + 10 > core_ready_edge + 2 ? axi_high + 10 : core_ready_edge + 2;
+
+      while (core_internal_rst_n || axi_internal_rst_n)
+        wait_edges(1);
+      ro_ready_hold_low = 1'b0;
+      l1a_per_mille = 0;
+      first_frame_delay = random_range(0, 2);
+      write = first_kind == 0;
+      case (first_kind)
+        0: index = chance(50) ? REG_REGION_ET : REG_OFFSET + 60 + random_range(0, 11);
+        1: index = REG_OFFSET + 12 * random_range(0, 5) + random_range(0, 11);
+        default: index = chance(50) ? REG_L1A_LATENCY : REG_ID;
+      endcase
+      value = changed_setting(index);
+      axi_hold_valid_in_reset = 1'b1;
+      axi_gap = 0;
+      if (write)
+        id = axi_issue(AXI_WRITE, reg_address(index), value, 4'hF, 16'd0, 0, 1'b1);
+      else
+        id = axi_issue(AXI_READ, 16'd0, 32'd0, 4'd0, reg_address(index), 0, 1'b1);
+
+      // no ready from the AXI reset's assertion until the first edge that the slave may take
+      limit = expected_edge + 200;
+      while (!axi_results[id].done && current_edge < limit) begin
+        if (current_edge % 2 == 0 && current_edge >= axi_start + 6 && current_edge < expected_edge
+            && (sampled_awready === 1'b1 || sampled_wready === 1'b1 || sampled_arready === 1'b1))
+          fail($sformatf("resets ending %0d cycles apart: ready high before edge %0d, first allowed at %0d",
+                         offset, current_edge, expected_edge));
+        wait_edges(1);
+      end
+      axi_hold_valid_in_reset = 1'b0;
+      if (!axi_results[id].done) begin
+        fail($sformatf("resets ending %0d cycles apart: the first access never completed", offset));
+        return;
+      end
+      handshake = write ? axi_results[id].write_edge : axi_results[id].read_edge;
+      $display("resets ending %0d cycles apart from edge %0d: first %s of %h at %0d", offset, axi_high - 2,
+               write ? "write" : "read", reg_address(index), handshake);
+      if (handshake != expected_edge)
+        fail($sformatf("resets ending %0d cycles apart: first handshake at %0d, expected %0d", offset, handshake,
+                       expected_edge));
+      if (write && axi_results[id].bresp !== 2'b00)
+        fail($sformatf("resets ending %0d cycles apart: first write %h answered %b", offset, reg_address(index),
+                       axi_results[id].bresp));
+      if (!write && (axi_results[id].rresp !== 2'b00 || axi_results[id].rdata !== reset_value(index)))
+        fail($sformatf("resets ending %0d cycles apart: first read %h gives %h (%b), expected %h", offset,
+                       reg_address(index), axi_results[id].rdata, axi_results[id].rresp, reset_value(index)));
+
+      // every setting back at reset, apart from the write just made, which took effect
+      foreach (changed_registers[i])
+        if (!(write && changed_registers[i] == index))
+          expect_register(reg_address(changed_registers[i]), reset_value(changed_registers[i]));
+      if (write)
+        expect_register(reg_address(index), value);
+      expect_register(16'h001C, 32'd0);
+      expect_register(16'h0020, 32'd0);
+      axi_read(16'h0004, data, response);
+      if (data[0] !== 1'b0)
+        fail("frame_error still set after both resets");
+      wait_aligned(2);
+      l1a_per_mille = 30;
     endtask
 
     // one reset during a transfer to tile 5, offset in core cycles after the handshake
@@ -2158,11 +2362,125 @@ package djt_bench_pkg;
       while (axi_queue.size() > 0 || axi_active)
         wait_edges(1);
       wait_aligned(4);
+
+      // both resets ending two to four core cycles apart in both orders, a write first, then reads
+      for (int i = 0; i < 12; i++) begin
+        reset_pair_setup();
+        reset_pair((2 + i / 2 % 3) * (i % 2 == 0 ? 1 : -1), i < 6 ? 0 : 1 + i % 2);
+      end
       quiet_traffic();
     endtask
 
+    // frames in every cycle during accept traffic: every crossing is cut after one slot, a mark record is
+    // written at every edge, and the queue waits for the edge after the last mark
+    task level1_frame_storm(input int length, input int latency, input bit overwrite);
+      int accepts_before, drops_before, reads_before, read_count, first_read, id;
+      int mark_first, mark_last, good, bad, first_crossing;
+
+      axi_write(16'h0008, 32'(latency));
+      axi_write(16'h0004, 32'h1);
+      expect_register(16'h0004, 32'h2);
+      l1a_per_mille = 0;
+      wait_readout_idle();
+      accepts_before = accepts;
+      drops_before = drops;
+      reads_before = records_read;
+      read_count = beat0_edges.size();
+      storm_first_edge = -1;
+      storm_first_cut = -1;
+      storm_last_edge = -1;
+      frame_storm = length + 100;
+      while (storm_first_edge < 0)
+        wait_edges(1);
+      first_crossing = model_crossing;
+
+      // one request read before the first mark, the rest waiting behind it until the queue is full
+      wait_until_edge(storm_first_edge + 4);
+      l1a_burst = 3;
+      l1a_per_mille = 100;
+      l1a_max_outstanding = 40;
+      l1a_spacing = 1;
+      wait_edges(16);
+      expect_register(16'h0004, 32'h3);
+      if (!overwrite) begin
+        int index;
+        index = random_datapath_register();
+        axi_write(reg_address(index), random_setting(index));
+      end
+      l1a_burst = 12;
+
+      // the last frame falls on the edge at which a clear of frame_error acts, and the bit stays set
+      wait_until_edge(storm_first_edge + length - 20);
+      id = axi_issue(AXI_WRITE, 16'h0004, 32'h1, 4'hF, 16'd0, 0, 1'b1);
+      while (axi_results[id].write_edge <= 0 && !axi_results[id].done)
+        wait_edges(1);
+      frame_storm = axi_results[id].write_edge + WRITE_EFFECT_DELAY - current_edge;
+      axi_wait(id);
+      while (frame_storm > 0)
+        wait_edges(1);
+      if (storm_last_edge != axi_results[id].write_edge + WRITE_EFFECT_DELAY)
+        fail($sformatf("last frame at %0d, STATUS clear at %0d", storm_last_edge,
+                       axi_results[id].write_edge + WRITE_EFFECT_DELAY));
+      wait_edges(2);
+      if (requests.size() != QUEUE_DEPTH || sampled_ro_busy !== 1'b1)
+        fail($sformatf("%0d requests waiting and ro_busy %b at the end of the frames", requests.size(),
+                       sampled_ro_busy));
+      foreach (requests[i])
+        if (overwrite && requests[i].crossing >= first_crossing)
+          fail($sformatf("request for crossing %0d waits, not one before the frames", requests[i].crossing));
+      l1a_per_mille = 0;
+      l1a_max_outstanding = 4;
+      l1a_spacing = 2;
+
+      mark_first = storm_first_cut + RECORD_DELAY;
+      mark_last = storm_last_edge + RECORD_DELAY;
+      wait_until_edge(mark_last + 20);
+
+      // without back-pressure on an idle readout, beat 0 loads two edges after the read
+      first_read = -1;
+      for (int i = read_count; i < beat0_edges.size(); i++) begin
+        if (beat0_edges[i] >= mark_first + 2 && beat0_edges[i] <= mark_last + 2)
+          fail($sformatf("beat 0 loaded at %0d, read between the mark records at %0d and %0d", beat0_edges[i],
+                         mark_first, mark_last));
+        if (first_read < 0 && beat0_edges[i] > mark_last + 2)
+          first_read = beat0_edges[i] - 2;
+      end
+      if (first_read != mark_last + 1)
+        fail($sformatf("first read after the frames at %0d, expected %0d", first_read, mark_last + 1));
+      foreach (trigger_edges[i])
+        if (trigger_edges[i] >= storm_first_edge + TRIGGER_LATENCY && trigger_edges[i] <= storm_last_edge + 14)
+          fail($sformatf("trigger word at %0d while frames arrived in every cycle", trigger_edges[i]));
+      if (trigger_edges.size() == 0 || trigger_edges[trigger_edges.size() - 1] < storm_last_edge + 15)
+        fail("no trigger word once the frames spaced out again");
+
+      // every request that was not dropped is read out, checked beat by beat against the model
+      wait_readout_idle();
+      good = 0;
+      bad = 0;
+      for (int i = read_count; i < beat0_edges.size(); i++)
+        if (beat0_edges[i] > mark_last + 2) begin
+          if (beat0_errors[i])
+            bad++;
+          else
+            good++;
+        end
+      $display("frames in every cycle from %0d to %0d: %0d accepts, %0d dropped, %0d read after them, %0d as errors",
+               storm_first_edge, storm_last_edge, accepts - accepts_before, drops - drops_before, good + bad, bad);
+      if (drops == drops_before)
+        fail("no accept dropped while the reads waited");
+      if (records_read - reads_before != accepts - accepts_before - (drops - drops_before))
+        fail($sformatf("%0d records read for %0d accepts, %0d dropped", records_read - reads_before,
+                       accepts - accepts_before, drops - drops_before));
+      if (overwrite ? good != 0 || bad != QUEUE_DEPTH : good == 0 || bad == 0)
+        fail($sformatf("after the frames %0d records read as valid and %0d as errors", good, bad));
+      expect_register(16'h001C, 32'(model_drop_count));
+      expect_register(16'h0020, 32'(model_readout_error_count));
+      expect_register(16'h0004, 32'h3);
+      axi_write(16'h0004, 32'h1);
+      expect_register(16'h0004, 32'h2);
+    endtask
+
     task test_frame();
-      int reads_before;
       // first frame at each phase after a reset
       l1a_per_mille = 0;
       for (int phase = 0; phase < 6; phase++) begin
@@ -2219,20 +2537,10 @@ package djt_bench_pkg;
       wait_crossings(4);
       expect_register(16'h0004, 32'h3);
 
-      // frames in every cycle write a record at every edge, so no request is read until they space out
-      axi_write(16'h0008, 32'd8);
+      // frames in every cycle, requests for crossings before and during them
+      l1a_per_mille = 30;
       wait_crossings(12);
-      reads_before = records_read;
-      l1a_burst = 3;
-      frame_storm = 45;
-      wait_edges(8);
-      l1a_burst = 2;
-      while (frame_storm > 0)
-        wait_edges(1);
-      if (records_read > reads_before + 1)
-        fail($sformatf("%0d records read while every edge carried a record write", records_read - reads_before));
-      wait_readout_idle();
-      expect_register(16'h0020, 32'(model_readout_error_count));
+      level1_frame_storm(random_range(80, 120), 8, 1'b0);
       l1a_per_mille = 30;
       wait_crossings(30);
       quiet_traffic();
@@ -2303,11 +2611,15 @@ package djt_bench_pkg;
     task run();
       // both resets start high so that the synchronizers see them fall, then run at the minimum length
       wait_edges(4);
-      core_reset_request = test_name == "reset" ? 8 : random_range(8, 12);
-      axi_reset_request = test_name == "reset" ? 4 : random_range(4, 6);
-      wait_edges(2);
-      while (core_reset_count > 0 || !core_internal_rst_n || !axi_internal_rst_n)
-        wait_edges(1);
+      if (test_name == "reset") begin
+        reset_pair(power_up_offset, 0);
+      end else begin
+        core_reset_request = random_range(8, 12);
+        axi_reset_request = random_range(4, 6);
+        wait_edges(2);
+        while (core_reset_count > 0 || !core_internal_rst_n || !axi_internal_rst_n)
+          wait_edges(1);
+      end
       wait_aligned(4);
 
       case (test_name)
