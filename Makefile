@@ -141,3 +141,24 @@ signoff: signoff-top signoff-own
 
 clean:
 	rm -rf build/*
+
+# hand-off views of the routed top, each read back by its consumer before
+# the target passes. TOP_RESULTS and VIEWS_TILES may name another build.
+VIEWS_DIR ?= $(ROOT)/build/views
+VIEWS_TILES ?= $(ROOT)/build/flow/tile_views
+
+.PHONY: views doc-pins power-slow
+
+views:
+	scripts/views.sh $(TOP_RESULTS) $(VIEWS_TILES) $(VIEWS_DIR)
+
+# pin and supply tables of the integration notes, from the routed top of
+# the run named by RUN
+doc-pins:
+	@[ -n "$(RUN)" ] || { echo "doc-pins: name the run, as in make doc-pins RUN=top-signoff-8"; exit 2; }
+	PIN_TABLE_ODB=$(TOP_RESULTS)/6_final.odb PIN_TABLE_RUN=$(RUN) PIN_TABLE_DOC=doc/integration.rst \
+	  openroad -exit -no_init -no_splash -threads 1 flow/top/pin_table.tcl
+
+# power of the workload at the slow corner; sign-off judges the typical one
+power-slow:
+	signoff run signoff/edinara_djt.toml --only power -D power_corner=slow_1p08V_125C --out build/signoff/power_slow

@@ -6,6 +6,16 @@ patience = 4
 # at time zero; the constraints time the two together.
 related_clocks = [["clk", "axi_clk"]]
 
+# power of the sustained workload in func, at the typical corner for
+# sign-off; make power-slow runs the slow one
+[vars]
+power_corner = "typ_1p20V_25C"
+
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "$power_corner"
+
 [files]
 synth = "build/flow/top/results/ihp-sg13g2/edinara_djt/base/1_2_yosys.v"
 odb = "build/flow/top/results/ihp-sg13g2/edinara_djt/base/6_final.odb"

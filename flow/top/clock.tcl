@@ -307,6 +307,20 @@ foreach first {0 3} side {west east} {
     $side [expr {abs($x - $hub_x) / double($dbu)}] $lag]
 }
 
+# whether a clock pin hangs on the ungated register tree below top,
+# through buffers only
+proc on_tree {iterm top} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $net ne $top} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq $top}]
+}
+
 # tree figures before repair
 proc report_tree {clk_registers axi_registers tile_clock_pins tile_delay} {
   foreach scene {slow fast} {

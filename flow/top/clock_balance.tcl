@@ -1,8 +1,9 @@
 # The tree builder leaves a few leaf buffers well ahead of or behind the
 # rest. Those more than the window ahead of the mean register get delay
 # buffers, and those more than the window behind are moved up to an earlier
-# branch nearby where move_late is set. A window under 0.2 ns moved so
-# many leaves that the skew grew.
+# branch nearby where move_late is set, unless a clock gate lies between
+# them and the tree. A window under 0.2 ns moved so many leaves that the
+# skew grew.
 set leaves [dict create]
 foreach pin $clk_registers {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -21,7 +22,7 @@ dict for {leaf pins} $leaves {
   set lag [expr {[mean_insertion $pins clk slow] - $register_mean}]
   if {$lag < -$window} {
     delay_loads [list $input] "skew_delay_${pass}_[incr delayed]" [expr {-$early_target - $lag}] [lindex $pins 0] clk
-  } elseif {$lag > $window && $move_late} {
+  } elseif {$lag > $window && $move_late && [on_tree $input $tree_net]} {
     set target [expr {[insertion [get_pins $leaf/A] clk slow] - $lag + $late_target}]
     lassign [$inst getLocation] x y
     set best [nearest_branch $branches $target $x $y [list [$input getNet] [[$inst findITerm X] getNet]]]

@@ -157,15 +157,16 @@ proc trim_clocks {} {
     dict set times [get_full_name $pin] [trim_arrival $pin slow]
   }
   lassign [trim_tile_range slow] tile_low tile_high
-  set late [tcl::mathfunc::max {*}[dict values $times]]
+  set late_top [tcl::mathfunc::max {*}[dict values $times]]
+  set late [expr {max($late_top, $tile_high)}]
   set early [expr {$late - $::trim_skew}]
 
   # The tiles follow the latest top register when it is more than the
   # budget behind their earliest: the whole tile trunk is delayed, which
   # keeps the tile pins together.
-  if {$tile_low < $early && $tile_high < $late} {
+  if {$tile_low < $early && $tile_high < $late_top} {
     set reached [trim_delay [[[ord::get_db_block] findInst tile_trunk_1] findITerm A] \
-      [expr {min($early - $tile_low + 0.02, $late - $tile_high)}]]
+      [expr {min($early - $tile_low + 0.02, $late_top - $tile_high)}]]
     puts [format "clock trim: tiles %.3f to %.3f ns, trunk delayed by %.3f ns" $tile_low $tile_high $reached]
   }
 

@@ -90,5 +90,8 @@ export TOP_SDC = $(TOP_FLOW_DIR)/flow.sdc
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/eco.tcl
+# A few single routing cells beside the keep-out and the east sram column
+# ended one track over capacity after the default 30 rounds (3 on Metal5).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
