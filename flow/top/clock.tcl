@@ -307,8 +307,23 @@ foreach first {0 3} side {west east} {
     $side [expr {abs($x - $hub_x) / double($dbu)}] $lag]
 }
 
-# whether a clock pin hangs on the ungated register tree below top,
-# through buffers only
+# Subtrees of their own for two groups of registers.
+#
+# The record gather, the sector tree and the trigger word registers sit in
+# the south channel, below branches that the tree builder fed across the
+# lower sram pair. Routed, those wires detour round the macros, and their
+# registers came out 0.3 to 0.6 ns behind the mean (run top-signoff-8).
+#
+# The feeder registers capture the cell inputs, whose hold counts from the
+# mean clock arrival with a minimum input delay of 0 ns. Clocked with the
+# rest, they took about 1,650 hold cells (run top-signoff-8). Their subtree
+# is clocked feeder_lead ahead of the mean, within the skew budget.
+#
+# Each subtree has a trunk from the register tree's top net, a binary tree
+# along its strip whose every level halves the span, so that all paths have
+# the same length, and leaf buffers over groups of eight registers taken in
+# order along the strip. Each level runs 12 um from the next, so that their
+# wires don't share one row of routing cells.
 proc on_tree {iterm top} {
   set net [$iterm getNet]
   while {$net ne "NULL" && $net ne $top} {
@@ -319,6 +334,126 @@ proc on_tree {iterm top} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return [expr {$net eq $top}]
+}
+
+proc subtree {name iterms top y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterms [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $iterms]
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set centre [expr {($west + $east) / 2}]
+  set old_drivers [lmap iterm $iterms {[[$iterm getNet] getFirstOutput] getInst}]
+
+  lassign [[[$top getFirstOutput] getInst] getLocation] root_x root_y
+  set trunk [repeaters $top ${name}_trunk [list $root_x $root_y] [list $centre $y] [expr {round(300 * $dbu)}]]
+  set groups [expr {int(ceil([llength $iterms] / 8.0))}]
+  set levels [expr {max(1, int(ceil(log($groups / 6.0) / log(2))))}]
+  set nodes [list [list $trunk $centre [expr {$east - $west}]]]
+  for {set level 1} {$level <= $levels} {incr level} {
+    set next {}
+    foreach node $nodes {
+      lassign $node net x span
+      foreach side {-1 1} {
+        set child_x [expr {$x + $side * $span / 4.0}]
+        set child_y [expr {$y + round(($level - ($levels + 1) / 2.0) * 12 * $dbu)}]
+        lappend next [list [clock_buffer $net "${name}_${level}_[llength $next]" $child_x $child_y] $child_x [expr {$span / 2.0}]]
+      }
+    }
+    set nodes $next
+  }
+
+  # leaves over groups of eight, each on the nearest node with room
+  set leaves 0
+  for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+    set group [lrange $iterms $first [expr {$first + 7}]]
+    set gx [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+    set gy [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {[tcl::mathop::+ {*}$gx] / [llength $gx]}]
+    set best ""
+    foreach node $nodes {
+      set net [lindex $node 0]
+      if {[llength [$net getITerms]] > 8} {
+        continue
+      }
+      set distance [expr {abs([lindex $node 1] - $x)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "$name subtree: no node with room for a leaf"
+    }
+    set leaf_net [clock_buffer $best "${name}_leaf_[incr leaves]" $x [expr {[tcl::mathop::+ {*}$gy] / [llength $gy]}]]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+
+  # buffers left without loads go, and then their drivers
+  set queue $old_drivers
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$block findInst [$inst getName]] eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+      lappend queue [[$input getFirstOutput] getInst]
+    }
+  }
+  return [list $leaves $levels]
+}
+
+set south_limit [expr {round(($tile_top + $south_channel) * $dbu)}]
+set feeder_limit [expr {round($feeder_y * $dbu)}]
+set south_pins {}
+set south_iterms {}
+set feeder_pins {}
+set feeder_iterms {}
+foreach pin $clk_registers {
+  set iterm [sta::sta_to_db_pin $pin]
+  set y [lindex [[$iterm getInst] getLocation] 1]
+  if {($y >= $south_limit && $y < $feeder_limit) || ![on_tree $iterm $tree_net]} {
+    continue
+  }
+  if {$y < $south_limit} {
+    lappend south_pins $pin
+    lappend south_iterms $iterm
+  } else {
+    lappend feeder_pins $pin
+    lappend feeder_iterms $iterm
+  }
+}
+# The feeders' lead is counted from the other registers, which the rest of
+# the balance also works to.
+set feeder_lead 0.2
+set balance_registers [lmap pin $clk_registers {expr {$pin in $feeder_pins ? [continue] : $pin}}]
+foreach name {south feeder} y [list [expr {$trunk_y + round(60 * $dbu)}] [expr {round(($feeder_y + $feeder_depth / 2) * $dbu)}]] \
+    target [list 0.0 [expr {-$feeder_lead}]] {
+  lassign [subtree $name [set ${name}_iterms] $tree_net $y] leaves levels
+  estimate_parasitics -placement
+  set pins [set ${name}_pins]
+  set lag [expr {[mean_insertion $pins clk slow] - [mean_insertion $balance_registers clk slow]}]
+  puts [format "%s subtree: %d registers on %d leaves under %d levels, %.3f ns from the mean" \
+    $name [llength $pins] $leaves $levels $lag]
+  if {$lag < $target - 0.05} {
+    lassign [delay_loads [list [[$block findInst ${name}_trunk_1] findITerm A]] ${name}_delay \
+      [expr {$target - $lag}] [lindex $pins 0] clk] count reached
+    puts [format "%s subtree delayed by %.3f ns (%d cells)" $name $reached $count]
+  }
 }
 
 # tree figures before repair

@@ -2,14 +2,15 @@
 # rest. Those more than the window ahead of the mean register get delay
 # buffers, and those more than the window behind are moved up to an earlier
 # branch nearby where move_late is set, unless a clock gate lies between
-# them and the tree. A window under 0.2 ns moved so many leaves that the
-# skew grew.
+# them and the tree or they lead a subtree of their own. A window under
+# 0.2 ns moved so many leaves that the skew grew. The feeders are judged
+# against their lead.
 set leaves [dict create]
 foreach pin $clk_registers {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   dict lappend leaves [file dirname [get_full_name $driver]] $pin
 }
-set register_mean [mean_insertion $clk_registers clk slow]
+set register_mean [mean_insertion $balance_registers clk slow]
 set branches [tree_branches $clk_net]
 set delayed 0
 set moved 0
@@ -20,9 +21,13 @@ dict for {leaf pins} $leaves {
   }
   set input [$inst findITerm A]
   set lag [expr {[mean_insertion $pins clk slow] - $register_mean}]
+  if {[string match feeder_* $leaf]} {
+    set lag [expr {$lag + $feeder_lead}]
+  }
   if {$lag < -$window} {
     delay_loads [list $input] "skew_delay_${pass}_[incr delayed]" [expr {-$early_target - $lag}] [lindex $pins 0] clk
-  } elseif {$lag > $window && $move_late && [on_tree $input $tree_net]} {
+  } elseif {$lag > $window && $move_late && ![string match south_* $leaf] && ![string match feeder_* $leaf] &&
+            [on_tree $input $tree_net]} {
     set target [expr {[insertion [get_pins $leaf/A] clk slow] - $lag + $late_target}]
     lassign [$inst getLocation] x y
     set best [nearest_branch $branches $target $x $y [list [$input getNet] [[$inst findITerm X] getNet]]]
@@ -82,7 +87,7 @@ foreach sram $srams {
 # changes the load on the clk port that both sides share, so the balance
 # is measured again after each round.
 for {set round 1} {$round <= 3} {incr round} {
-  set register_mean [mean_insertion $clk_registers clk slow]
+  set register_mean [mean_insertion $balance_registers clk slow]
   set pin_mean [mean_insertion $tile_clock_pins clk slow]
   set difference [expr {$register_mean - [dict get $tile_delay slow] - $pin_mean}]
   puts [format "slow: clk registers %.3f ns, tile pins %.3f ns and %.3f ns inside" \
