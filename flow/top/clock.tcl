@@ -310,8 +310,8 @@ foreach first {0 3} side {west east} {
 # Subtrees of their own for two groups of registers.
 #
 # The record gather, the sector tree and the trigger word registers sit in
-# the south channel, below branches that the tree builder fed across the
-# lower sram pair. Routed, those wires detour round the macros, and their
+# the south channel and the pin channel above it, below branches that the
+# tree builder fed across the lower sram pair. Routed, those wires detour round the macros, and their
 # registers came out 0.3 to 0.6 ns behind the mean (run top-signoff-8).
 #
 # The feeder registers capture the cell inputs, whose hold counts from the
@@ -417,7 +417,7 @@ proc subtree {name iterms top y} {
   return [list $leaves $levels]
 }
 
-set south_limit [expr {round(($tile_top + $south_channel) * $dbu)}]
+set south_limit [expr {round($pair_y0 * $dbu)}]
 set feeder_limit [expr {round($feeder_y * $dbu)}]
 set south_pins {}
 set south_iterms {}

@@ -149,6 +149,28 @@ proc trim_delay {iterm delay} {
   return $reached
 }
 
+# The same ahead of a macro pin, whose own edge has no free sites: the
+# cells go beside the driver of its clock net, and a strong buffer last
+# drives the long wire as the driver did.
+proc trim_driver {iterm delay} {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set name trim_delay_[incr ::trim_count]
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+  $net setSigType CLOCK
+  set parent [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$cell findITerm A] connect $parent
+  [$cell findITerm X] connect $net
+  sta::worst_slack -max
+  set first [expr {[trim_arrival [get_pins $name/X] slow] - [trim_arrival [get_pins $name/A] slow]}]
+  return [expr {$first + [trim_delay [$cell findITerm A] [expr {$delay - $first}]]}]
+}
+
 proc trim_clocks {} {
   sta::worst_slack -max
   set registers [trim_registers]
@@ -209,7 +231,7 @@ proc trim_clocks {} {
     set lead [expr {$mean - [trim_arrival [get_pins $name/A_CLK] slow]}]
     lassign $::trim_lead low high
     if {$lead > $high} {
-      set reached [trim_delay [$sram findITerm A_CLK] [expr {$lead - ($low + $high) / 2}]]
+      set reached [trim_driver [$sram findITerm A_CLK] [expr {$lead - ($low + $high) / 2}]]
       puts [format "clock trim: %s %.3f ns ahead, clock delayed by %.3f ns" $name $lead $reached]
     } elseif {$lead < $low} {
       puts [format "clock trim: %s %.3f ns ahead, left as it is" $name $lead]

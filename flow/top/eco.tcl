@@ -45,82 +45,92 @@ proc report_slack {label} {
   }
 }
 
+# One round: repairs on the extracted wires, new and resized cells into
+# free sites with the others held, and only the nets that reach them
+# routed again. Returns the number of cells added or changed.
+proc eco_round {label trim} {
+  set block [ord::get_db_block]
+  set old [dict create]
+  foreach inst [$block getInsts] {
+    dict set old $inst [$inst getMaster]
+  }
+  global_route -start_incremental
+  if {$trim} {
+    trim_clocks
+  }
+
+  # Slew and capacitance on the routed wires. The long nets from the
+  # feeder strip to the tiles detour round the sram columns, which the
+  # placement estimate does not see.
+  repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+  # Setup and hold. This session's hold at the fast corner matched
+  # sign-off's to 1 ps in run top-signoff-8, but routing the touched nets
+  # again took 32 ps from it, which the margin covers with 18 ps to spare.
+  repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
+
+  set changed [lmap inst [$block getInsts] {
+    expr {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst] ? [continue] : $inst}
+  }]
+  if {![llength $changed]} {
+    global_route -end_incremental
+    puts "eco $label: nothing to repair"
+    return 0
+  }
+
+  # new cells into free sites, the others held where they are
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of the nets, clock nets included, that reach a new or resized cell
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco $label: [expr {[llength [$block getInsts]] - [dict size $old]}] cells added, [llength $changed] new or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  # rerouted nets checked for antennas again
+  for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+    detailed_route {*}$::all_args
+  }
+  return [llength $changed]
+}
+
 read_extracted
 report_slack before
 source [file join $::env(TOP_FLOW_DIR) clock_trim.tcl]
 report_clocks before
 
-set block [ord::get_db_block]
-set old [dict create]
-foreach inst [$block getInsts] {
-  dict set old $inst [$inst getMaster]
-}
-global_route -start_incremental
-trim_clocks
-
-# Slew and capacitance on the routed wires. The long nets from the feeder
-# strip to the tiles detour round the sram columns, which the placement
-# estimate does not see.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-
-# Setup and hold. This session's hold at the fast corner matched sign-off's
-# to 1 ps in run top-signoff-8, but routing the touched nets again took
-# 32 ps from it, which the margin covers with 18 ps to spare.
-repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
-
-set changed 0
-foreach inst [$block getInsts] {
-  if {![dict exists $old $inst] || [$inst getMaster] ne [dict get $old $inst]} {
-    incr changed
-  }
-}
-if {$changed == 0} {
-  global_route -end_incremental
-  puts "eco: nothing to repair"
-  return
-}
-
-# new cells into free sites, the others held where they are
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of the nets that reach a new or resized cell
-set nets [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets $net 1
-    }
-  }
-}
-foreach net [dict keys $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $old]}] cells added, [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route {*}$::all_args
-
-# rerouted nets checked for antennas again
-for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
-  detailed_route {*}$::all_args
-}
-
+# The first round trims the clock and repairs what the routed wires show.
+# Its new cells and buffers are timed on estimated wires until routed, so
+# a second round mends what their routing shows.
+eco_round first 1
 read_extracted
+report_slack between
+if {[eco_round second 0]} {
+  read_extracted
+}
 report_slack after
 report_clocks after
