@@ -14,9 +14,9 @@ Bench runs are named by their plusargs, and a test with two runs (``test=reset``
 stands on the frozen RTL, where all twelve runs pass. Rows S5 and L1 are covered by the cases
 ``reset_pair`` in ``test=reset`` and ``level1_frame_storm`` in ``test=frame`` and ``test=readout``. The
 tile test is ``tests/tile_units``, which checks tiles 0, 2 and 5 against the model at 4, 6 and 12 region
-units, and its result is that of run top-signoff-8. Layout and timing results also come from run
-top-signoff-8 (sign-off of both levels, flat timing and the project's own checks), and runs are named
-as in the runs table.
+units, and it passed in runs top-signoff-8 and top-signoff-12. Layout and timing results come from the
+run that each row names (sign-off of both levels, flat timing and the project's own checks), and runs
+are named as in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +84,10 @@ as in the runs table.
        repair point in the top.
      - Adjacent tile clock pins within 0.1 ns at every corner. The tile's constraints give its west and
        east inputs a minimum input delay, and the receiving tile adds the delay.
-     - Flat timing (``tests/timing/run.sh``) in run top-signoff-8: abutment hold at least +1.087 ns
-       slow and +0.316 ns fast, tile clock pins within 0.076 ns slow and 0.054 ns fast: pass. Skew over
-       all flops 0.921 ns at the slow corner against 0.6 ns: fail. Hold -0.012 ns on one path at the
-       fast corner, not an abutment: fail
+     - Flat timing (``tests/timing/run.sh``) in run top-signoff-12: abutment hold at least +1.102 ns
+       slow and +0.329 ns fast, tile clock pins within 0.043 ns slow, skew over all flops 0.526 ns slow
+       and 0.250 ns fast: pass. Hold -0.044 ns at the fast corner from a feeder register to an input
+       register of ``u_tile2``, not an abutment: fail
    * - R7
      - serious
      - A tile of 520 by 925 um holds 283,800 um2 of cells at 59%. Its flops alone take 69%, and with
@@ -103,19 +103,20 @@ as in the runs table.
        83% of its tracks.
      - The east column is placed at least 230 um from the keep-out, and the south channel is about
        150 um.
-     - Global route of the top with the whole bus in run top-signoff-8: no overflow on any layer:
-       pass. The routed bus to the tiles misses slew on 1,131 pins and capacitance on 718 at the slow
-       corner (sign-off, electrical): fail
+     - Global route of the top with the whole bus in run top-signoff-12: no overflow on any layer:
+       pass. After two rounds of slew repair on the extracted wires, 170 slew and 163 capacitance
+       misses remain at the slow corner, on SRAM address and data inputs and repair buffers (sign-off,
+       electrical): fail
    * - R9
      - serious
      - SRAM write hold at the slow corner (``A_DIN`` 1.06 ns, ``A_ADDR`` 0.85 ns) needs about 17,200 um2
        of delay cells at zero skew, about 74% of the top's hold-buffer budget.
      - SRAM clock pins 0.4 to 0.6 ns ahead of their write registers. The read path keeps about 0.4 ns.
        The 8% bound holds at each level.
-     - Run top-signoff-8, flat timing: SRAM write hold +0.103 ns slow and +0.031 ns fast, read setup
-       +0.941 ns slow: pass. SRAM clock lead 0.398 ns (``u_sram1``), 0.770 ns (``u_sram5``) and
-       0.732 ns (``u_sram6``) against 0.4 to 0.6 ns, the other five in range: fail. Hold cells 9.53% of
-       the top's cell area against 8%: fail (the tile passes)
+     - Run top-signoff-12, flat timing: every SRAM clock 0.419 to 0.548 ns ahead of its registers at
+       the slow corner: pass. Hold cells 4.44% of the top's cell area and 0.99% of the tile's: pass.
+       SRAM write hold and read setup are part of the flat hold and setup figures, whose worst paths
+       lie elsewhere (see R6 and the README)
    * - R10
      - minor
      - Tying all west inputs of ``u_tile0`` to zero would also tie ``cfg_req_in``, and no configuration
@@ -149,8 +150,9 @@ as in the runs table.
        about 0.09 ns at the slow corner and -0.03 ns at the fast corner.
      - The constraints give ``axi_clk`` a source latency of 0 to 0.5 ns, repaired at both ends, and
        the integration notes state the window.
-     - Sign-off timing in ``func`` with that latency in run top-signoff-8: setup +0.243 ns slow, hold
-       +0.018 ns fast: pass
+     - Sign-off timing in ``func`` with that latency in run top-signoff-12: setup +0.075 ns slow, hold
+       +0.055 ns slow: pass. Hold at the fast corner misses by 0.13 ps on one cell input, not a path
+       between the clocks: fail
    * - S1
      - wrong as stated
      - Port budgets counted from the clock at the port ignore the clock insertion. Every port register
@@ -164,10 +166,10 @@ as in the runs table.
        the period arises. What remains is the spread of the port registers around their mean, which
        sign-off holds within 2% of the period or 300 ps, and OCV on the insertion, which hold repair
        covers with a few delay cells where needed.
-     - Sign-off in run top-signoff-8: port budgets met at every corner: pass. Port registers 0.597 ns
-       from their mean at the slow corner (ten trigger-word registers) against 0.5 ns: fail. The OCV of
-       the 3 ns tree puts a delay cell on nearly every cell input, and hold cells take 9.53% of the
-       top's cell area against 8%: fail
+     - Sign-off in run top-signoff-12: port registers within 0.393 ns of their mean at the slow corner
+       and 0.173 ns at the fast corner: pass. With the feeder strip clocked 0.2 ns ahead, 649 of the
+       1,536 cell inputs carry a hold cell, and hold cells take 4.44% of the top's cell area: pass.
+       One cell input misses hold by 0.13 ps at the fast corner: fail
    * - S2
      - serious
      - A reset synchronizer that only delays the release lets the internal reset assert between

@@ -563,8 +563,27 @@ and the top registers, counting each tile's internal insertion delay from its ti
 the clock pins of adjacent tiles within 0.1 ns of each other at every corner. The targets are 0.6 ns
 of skew over every flip-flop of the block and at most 4.6 ns of insertion delay, both measured flat.
 
-The eight SRAM clock pins are clocked 0.4 to 0.6 ns ahead of the registers that write them, on
-purpose, as derived below. The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree.
+The tile pins hang on a trunk of their own, down the middle channel to the south channel and out to
+a hub above the middle tile of each half. The top registers hang on three trees. The tree builder's
+tree serves the registers in the SRAM strip and its channels. The registers of the south channel
+(record gather, sector tree, trigger word) and those of the feeder strip each get a subtree of
+their own, built from the top of the register tree: a trunk down or up the middle channel, a binary
+tree along the strip whose every level halves the span, so that all paths are equally long, and leaf
+buffers over groups of eight registers taken in order along the strip. Without it, the south
+channel's registers hung on wires that detour round the lower SRAM pair and arrived up to 0.6 ns
+after the mean. The feeder subtree is clocked 0.2 ns ahead of the other registers, which cuts the
+hold delay that the ``cell_data`` inputs need (see Skew budget).
+
+The eight SRAM clock pins are clocked 0.4 to 0.6 ns ahead of the registers on their write and read
+paths, on purpose, as derived below. The ``axi_clk`` tree is built to the insertion delay of the
+``clk`` tree.
+
+The tree is balanced twice on estimated wires, the second time with each clock pin's difference
+between globally routed and estimated wires added. After detailed routing, a clock trim on the
+extracted database delays the leaves that feed registers more than 0.55 ns before the latest
+register, delays the tile trunk as a whole when the tiles' earliest register falls before that
+point, and delays the SRAM clock pins that lead their registers by more than 0.56 ns. Only the nets
+of the trimmed leaves are routed again.
 
 Sizes and margins
 =================
@@ -663,9 +682,11 @@ trunk as a whole when the tiles' earliest register falls before it, so that adja
 together. The SRAM clock pins are not flip-flops and lie outside this sum. Their lead of 0.4 to 0.6 ns
 is set against the mean of their own registers after the leaves have been trimmed.
 
-The feeder strip is not clocked early in this build. With the port registers held within 0.5 ns of
-their mean, the window above would allow the strip to sit up to about 0.25 ns before the mean at the
-slow corner, which would cut the hold delay needed on the ``cell_data`` inputs.
+The feeder strip is clocked 0.2 ns ahead of the other top registers at the slow corner (about
+0.09 ns at the fast corner), so that the hold delay on the ``cell_data`` inputs, whose minimum input
+delay of 0 ns counts from the mean clock arrival, shrinks by as much. The lead stays within the port
+registers' 0.5 ns from their mean, and with the tiles' registers centred on the other registers'
+mean, the strip's earliest register stays about 0.1 ns inside the window at the slow corner.
 
 Synthesized figures
 -------------------

@@ -140,6 +140,46 @@ produce the figure.
      - 0
      - 0 (router and kit deck)
      - 441,587 (hold cells 9.53%)
+   * - top-signoff-9
+     - dfaa614 (clean checkout)
+     - edinara_djt
+     - global route stopped: 3 single-cell overflows on Metal5 (GRT-0116)
+     - --
+     - --
+     - --
+     - 3
+     - --
+     - --
+   * - top-signoff-10
+     - dec1e2c (clean checkout)
+     - edinara_djt, tree builder's tree with the clock trim
+     - stopped in the ECO: registers up to 4.177 ns on routed wires
+     - -1.744 before the ECO
+     - --
+     - -0.568 (slow, before the ECO)
+     - 0
+     - --
+     - --
+   * - top-signoff-11
+     - 982c6be (clean checkout)
+     - edinara_djt, south and feeder subtrees
+     - GDS, ECO (one round), sign-off stopped after slack, clocks and own checks
+     - -0.195 (flat)
+     - --
+     - -0.859 (slow, SRAM write paths after the SRAM clock trim)
+     - 0
+     - --
+     - 447,046 (hold cells 7.30%)
+   * - top-signoff-12
+     - db07202 (clean checkout beside the locked limits)
+     - edinara_djt, subtrees, ECO in two rounds
+     - make -j2 signoff: GDS, ECO, sign-off of both levels and own checks
+     - +0.075 (sign-off, slow)
+     - 0
+     - -0.000134 (fast, one endpoint)
+     - 0
+     - 0 (router and kit deck)
+     - 434,389 (hold cells 4.44%)
 
 Records
 -------
@@ -150,3 +190,6 @@ Records
 - ``top_clock_tree.rst``: top scan chains, clock tree and second global route.
 - ``top_route_signoff.rst``: clock wires on Metal4 and Metal5, routing, the
   ECO stage and the first sign-off runs of the top.
+- ``top_closure.rst``: the clock trim stage, the subtrees of the south
+  channel and the feeder strip, slew repair on extracted wires and the
+  closing runs of the top.

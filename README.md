@@ -13,112 +13,101 @@ SRAM strip (`edinara_djt`). Configuration is AXI4-Lite.
 
 ![routed top](doc/images/top_routed.png)
 
-*The routed top (run top-signoff-8, commit a77cdc0): six tiles along the
+*The routed top (run top-signoff-12, commit db07202): six tiles along the
 south edge, two SRAM columns of back-to-back pairs with the read registers
 in the channels between them, the feeder strip along the north edge and the
 empty northeast keep-out. Drawn by `flow/top/pictures.tcl`.*
 
-The design is **not signed off**; see Status.
+The design is **not signed off**: `djt_tile` has `SIGNOFF PASS`, and
+`edinara_djt` fails on one hold endpoint (-0.13 ps) and on slew and
+capacitance; see Status.
 
 ## Targets and results
 
-Tile figures come from run tile-signoff-e (the tile built from a clean
-checkout at commit 6dde651, signed off with `--record`) and were reproduced
-by the tile sign-off inside run top-signoff-8. Top figures come from run
-top-signoff-8: `make -j2 signoff` in a clean checkout of commit a77cdc0,
-with the tile's stages reused by content digest from the same build folder
-(their inputs are unchanged since 6dde651). Function figures come from the
-CI run of commit a77cdc0. Records are in `runs/`, the table of runs is
+Figures come from run top-signoff-12: `make -j2 signoff` in a clean clone of
+commit db07202 placed beside a copy of the locked limits, so that the lock
+check compared them, with the tile's stages reused by content digest (their
+inputs are unchanged since commit 6dde651). It ran 96 minutes end to end and
+signed off the tile again (`SIGNOFF PASS djt_tile`). The top's figures were
+recorded by a second `signoff run --record` on the same build. Tile layout
+figures are those of run tile-signoff-e, which the tile's sign-off in run
+top-signoff-12 reproduced. Records are in `runs/`, the table of runs is
 `runs/runs.rst`.
 
-| target | specification | tile (run tile-signoff-e, SIGNOFF PASS) | top (run top-signoff-8) |
+| target | specification | tile (SIGNOFF PASS) | top (run top-signoff-12) |
 |---|---|---|---|
-| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup +0.243 ns |
+| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup +0.075 ns (sign-off); -0.100 ns flat across the hierarchy: open |
 | AXI clock | 60.12 MHz, synchronous | -- | met in sign-off |
-| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | +0.018 ns (fast, sign-off); flat across the hierarchy -0.012 ns fast, open |
+| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | +0.055 ns slow; -0.000134 ns fast on one endpoint (`cell_data[1518]`): open; flat -0.044 ns fast on a feeder-to-tile path: open |
 | scan shift | 25 MHz | 8 chains flushed on the routed netlist | 16 chains flushed on the routed netlist |
 | throughput | a crossing every 3 cycles | 3.000 cycles per crossing (bench) | same run |
 | latency, slot 2 to sector flag | constant, at most 16 cycles | 13, constant (bench) | same run |
-| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | 0.921 ns slow, 0.579 ns fast: open |
-| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.87 ns |
-| tile clock pins | within 0.1 ns | -- | 0.076 ns slow, 0.054 ns fast |
-| SRAM clocks early | 0.4 to 0.6 ns | -- | five of eight in range; 0.398, 0.770, 0.732 ns: open |
-| abutment hold (five abutments) | met | -- | at least +0.316 ns (fast, flat) |
-| port registers near the mean | 0.5 ns with macros | 0.183 ns | ten trigger-word registers at 0.597 ns: open |
-| slew, capacitance | Liberty's limits | met | 1,131 slew and 718 capacitance misses on the bus to the tiles: open |
-| hold buffers | under 8% of cell area | 0.99% | 9.53%: open |
+| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | 0.526 ns slow, 0.250 ns fast |
+| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.70 ns |
+| tile clock pins | within 0.1 ns | -- | 0.043 ns slow |
+| SRAM clocks early | 0.4 to 0.6 ns | -- | 0.419 to 0.548 ns, all eight |
+| abutment hold (five abutments) | met | -- | at least +0.329 ns (fast, flat) |
+| port registers near the mean | 0.5 ns with macros | 0.183 ns | 0.393 ns slow, 0.173 ns fast |
+| clock pin slew, typical | 150 ps | met | 44.8 ps |
+| slew, capacitance | Liberty's limits | met | 170 slew and 163 capacitance misses at the slow corner, on SRAM address and data inputs and repair buffers: open |
+| hold buffers | under 8% of cell area | 0.99% | 4.44% (1,180 cells) |
 | tile utilization | 59% | 57.6% | -- |
 | channels between tiles | at most 15 um | -- | 10.08 um |
 | tile pins | east pin on the west pin's layer and track | 176 of 176 pairs | -- |
 | input bus past the SRAM strip | no overflow | -- | 0 on every layer |
-| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.19% on VDD, 0.26% on VSS, fed over the TopMetal2 straps |
+| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.17% on VDD, 0.15% on VSS, fed over the TopMetal2 straps |
 | DRC, LVS, antennas | clean | clean, clean, clean | clean, clean, clean (the SRAMs and tiles are checked as black boxes, the tiles in their own run; the tiles' inputs are protected by diodes that sign-off does not see) |
-| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 22,883 placed with 2,412 tile-edge antenna diodes and 2,577 hold cells |
-| function | bit-exact with the model | 12 bench runs pass; coverage 100% of lines and branches; mutants 29 of 30, 19 of 20 | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20 |
+| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 22,298 placed, with 2,412 tile-edge antenna diodes and 1,180 hold cells |
+| power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 231.4 mW in all, 24.5 mW clock, 25.3 mW sequential, 10.5 mW combinational, 171.1 mW in the SRAMs and tiles; slow: 219.5 mW in all, 19.6 mW clock, 169.3 mW in the SRAMs and tiles (`make power-slow`) |
+| function | bit-exact with the model | 12 bench runs pass | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20; the three survivors proved equivalent (`make formal`) |
+
+The SRAM power rests on the kit's SRAM Liberty models, and each tile counts
+with the power of its own sign-off run at the typical corner, so the macro
+share is an estimate.
 
 ## Status
-
-The design is **not signed off**. `djt_tile` has `SIGNOFF PASS`;
-`edinara_djt` does not.
 
 Closed: the specification, interface, review and integration documents; the
 RTL of both levels at full size, with four region units per tile (the count
 nearest the cell estimate); the reference model and the testbench, whose
-twelve runs pass with coverage (99.9% of lines, 99.7% of branches) and
-mutants in CI; the tile unit-count test; the four-state check after reset;
-the tile derived again for 59% and routed at 57.6%, with `SIGNOFF PASS`,
-its scan simulation and its timing views, one corner a session; the top
-through clock tree, global route without overflow, detailed route, an ECO
-stage on the routed database and GDS; the top's scan shift simulation; the
-flat timing check across the hierarchy; `make -j2 signoff` from a clean
-checkout through both flows, the tile's sign-off, the own checks and the
-top's sign-off, end to end in 131 minutes (run top-signoff-8). Its
-verdicts: `SIGNOFF PASS djt_tile`; `SIGNOFF FAIL edinara_djt` with 27
-checks passed (DRC, LVS, routing, antennas, IR, equivalence, RTL match,
-gate-level bench, crossings, sdc, faults, mutants among them), failed
-slack, electrical and record, and clocks open. The slack failure is only
-the stale pending row for hold, which no longer fails (hold +0.018 ns at
-the fast corner, setup +0.243 ns at the slow one) and is now removed. Own
-checks: hold-buffer share and flat timing fail, the other nine pass.
+twelve runs pass with coverage and mutants in CI, including both resets
+ending two to four core cycles apart and a frame in every cycle during
+Level-1 traffic; equivalence proofs of the three surviving mutants; the tile
+unit-count test; the four-state check after reset; the tile with
+`SIGNOFF PASS`, its scan simulation and its timing views; the top through
+its own clock subtrees, global route without overflow, detailed route, a
+two-round ECO with a clock trim on the routed database, and GDS; the hand-off
+views, each read back (`make views`, run top-signoff-12); and, in run
+top-signoff-12, every check of the top's sign-off but slack, electrical and
+record (clocks, DRC, LVS, routing, antennas, IR, equivalence, RTL match,
+gate-level bench, crossings, sdc, faults and mutants pass), and every own
+check but flat timing (the hold-cell share, scan, floorplan, TopMetal2 and
+launch-register checks pass).
 
 Open, each with its figure in `signoff/pending`:
 
-- Slew and capacitance on the long nets from the feeder strip to the tiles
-  and on some SRAM data inputs (1,131 and 718 misses at the slow corner).
-  Sizing them at global route congested the incremental route; buffering
-  the feeder outputs inside the feeder strip is the next attempt.
-- Clock: ten trigger-word registers lie 0.597 ns from the mean arrival of
-  the port registers (limit 0.5 ns), one of their clock pins has 269 ps of
-  slew at the typical corner (limit 150 ps), and the flat skew over all
-  flops is 0.921 ns at the slow corner (limit 0.6 ns). The tree's balance,
-  made on estimated wires and corrected once against globally routed clock
-  wires, still moves by 0.1 to 0.4 ns after routing.
-- Hold cells take 9.53% of the top's cell area (limit 8%), about 1,650 of
-  them on the `cell_data` inputs, whose hold takes the OCV of the 3 ns
-  tree; an early branch for the feeder strip is not built.
-- Three of the eight SRAM clocks are outside 0.4 to 0.6 ns ahead of their
-  registers, and flat timing finds -0.012 ns of hold at the fast corner
-  (the path has not been read yet).
-- The top's sign-off figures are not recorded in `runs/signoff.csv` yet.
-- The ECO stage adds hold cells after routing (449 in run top-signoff-8),
-  and its own fast-corner hold figure came out 35 ps above sign-off's in
-  run top-route-6.
-- Mutant survivors, each shown equivalent under the stimulus that the
-  specification allows (SymbiYosys proofs run outside the repository): the
-  second stage of the AXI-side core-ready synchronizer without reset (no
-  legal reset length shows it), and in the tile an inverted early-group flag
-  register of region 3 and the bank-select load condition stuck at 1, which
-  need two slot-2 codes in a row on `slot_in`, a sequence the feeder never
-  sends.
-- Reads of the Level-1 buffer starve while a frame arrives in every cycle;
-  this is documented, not fixed.
-- In the clean checkout under `/var/cache` the `lock` check had no copy of
-  the locked limits beside the project and reported N/A; CI on the landed
-  checkout compares them.
+- Hold at the fast corner misses by 0.13 ps on one input, `cell_data[1518]`
+  to its feeder register. The ECO repaired hold to +0.039 ns against the
+  constraints as it read them before its extraction and clock trim; the
+  input delays count from the mean clock arrival, which the trim moves.
+- Slew and capacitance: 170 and 163 misses at the slow corner (1,131 and
+  718 in run top-signoff-8), on the SRAM address and data inputs and on
+  buffers that slew repair added, whose routed wires detour round the SRAM
+  columns. Two rounds of repair on extracted wires left these.
+- Flat timing across the hierarchy: setup -0.100 ns at the slow corner on a
+  configuration-bridge path whose launch register sits late (3.556 ns) and
+  capture register early (2.934 ns), and hold -0.044 ns at the fast corner
+  from a feeder register to an input register of `u_tile2`, where the
+  feeder strip's lead meets the tile's internal insertion, which the tile's
+  view does not carry. Skew, SRAM leads, tile pins, insertion and abutments
+  pass.
+- `signoff run --release` was run on the tile in run top-signoff-12's build
+  and passed; it was not run on the top, whose release bars cannot pass
+  while the items above are open. Release 1.0 therefore goes out from run
+  top-signoff-12's routed database with the top not signed off.
 
-RTL freeze: the RTL is frozen at commit a77cdc0 (2026-12-25), the commit
-of run top-signoff-8. It last changed in commit 5779470, and no RTL change
-has been made since; any later change will name the run that calls for it.
+RTL freeze: the RTL is frozen at commit a77cdc0 (2026-12-25). It last
+changed in commit 5779470, and no RTL change has been made since.
 
 ## Layout of the repository
 
@@ -126,7 +115,7 @@ has been made since; any later change will name the run that calls for it.
 |---|---|
 | `rtl/` | SystemVerilog: `tile/` (djt_tile), `top/` (edinara_djt), `common/` (wrappers of the clock gate, reset synchronizer, synchronizer bit and SRAM) |
 | `tb/` | reference model and self-checking testbench (`djt_tb`) |
-| `tests/` | own tests: `tile_units/` (tile at 4, 6 and 12 region units against the model), `xcheck/` (four-state Icarus run after reset), `floorplan/` (floorplan and scan targets), `scan/` (shift simulation through every chain), `layout/` (hold-buffer share, TopMetal2 spacing), `netlist/` (synchronous reset of the launch registers), `timing/` (flat timing, skew and insertion across the hierarchy), `faults/` (planted faults) |
+| `tests/` | own tests: `tile_units/` (tile at 4, 6 and 12 region units against the model), `xcheck/` (four-state Icarus run after reset), `floorplan/` (floorplan and scan targets), `scan/` (shift simulation through every chain), `layout/` (hold-buffer share, TopMetal2 spacing), `netlist/` (synchronous reset of the launch registers), `timing/` (flat timing, skew and insertion across the hierarchy), `formal/` (equivalence proofs of the surviving mutants), `faults/` (planted faults) |
 | `views/` | the tile's LEF and Liberty at the slow, typical and fast corners, generated by `flow/tile/views.tcl` |
 | `flow/tile/`, `flow/top/` | OpenROAD-flow-scripts configurations, constraints by mode and hook scripts |
 | `signoff/` | sign-off configurations, the locked limits of the specification and the pending list |
@@ -139,7 +128,8 @@ has been made since; any later change will name the run that calls for it.
 The project needs, as installed on the build machine: the `signoff` command (the
 project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout,
-Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`.
+SymbiYosys with ABC (for `make formal` only), Python 3 and the IHP SG13G2 PDK
+under `$PDK_ROOT`.
 
 ## Commands
 
@@ -148,6 +138,9 @@ Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks; the four-state check; the tile unit-count test; the tile through placement with its floorplan and scan check; signoff's early check on the placed tile and on the synthesized top |
 | `make bench`, `make mutants` | signoff's function checks alone |
 | `make tile-place`, `make tile-gds`, `make tile-views`, `make top-place`, `make top-route`, `make top-gds` | flow stages; a stage reruns when the content of its inputs changes |
+| `make formal` | SymbiYosys proofs that the three surviving mutants are equivalent under the stimulus that the specification allows; `tests/formal/run.sh --fault` shows each proof failing once its assumption is dropped (outside CI) |
+| `make views` | the block's hand-off views from the routed top (GDS, LEF abstract, Liberty at three corners, netlist with and without supply pins, SPEF at three corners, SDC of each mode) into `build/views/`, each read back by its consumer |
+| `make power-slow` | signoff's power check at the slow corner (sign-off judges the typical one) |
 | `make -j2 signoff` | every level from a clean checkout to GDS (the top's ECO stage included), `signoff` at both levels, and the project's own checks: four-state check, tile unit counts, scan shift simulation at both levels, floorplan checks, hold-buffer share, TopMetal2 spacing, launch-register resets and flat timing across the hierarchy; the tile is signed off while the top is built |
 
 `.ci/run` runs `make ci` on every landing. `build/` holds every result and is
