@@ -2,7 +2,7 @@
 Edinara-DJT integration notes
 =============================
 
-Edinara-DJT (``edinara_djt``) is a hard macro of 3901.92 by 2536.38 um (run top-signoff-8) that
+Edinara-DJT (``edinara_djt``) is a hard macro of 3901.92 by 2536.38 um (run top-signoff-12) that
 holds six abutted tiles, eight SRAMs and the top logic of the delayed-jet tagger. It takes the cells
 of one 72-tower sector on its north edge, gives the trigger word and the Level-1 readout on its east
 edge, and is configured through AXI4-Lite on its west edge. Its south edge has no pins. The function
@@ -10,7 +10,7 @@ of each port is given in Edinara-DJT interface, section Ports, and the design in
 specification.
 
 Figures that a layout run produces name that run in their table. The figures given here come from
-run top-signoff-8, and the views were written from its routed database by ``make views``. A later run
+run top-signoff-12, and the views were written from its routed database by ``make views``. A later run
 replaces each such table as a whole.
 
 Hand-off views
@@ -52,7 +52,7 @@ the folder to write, so that the views of another build can be made.
    * - ``edinara_djt_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics from the kit's OpenRCX rules, wire capacitance scaled by 1.12 at slow and by 0.88 at
        fast
-     - OpenSTA: every driver that has a load is annotated. In run top-signoff-8 the three files equal
+     - OpenSTA: every driver that has a load is annotated. In run top-signoff-12 the three files equal
        sign-off's parasitics line for line below their headers.
    * - ``edinara_djt_func.sdc``, ``_shift.sdc``
      - the constraints of each mode, resolved on the routed block at all three corners
@@ -73,7 +73,7 @@ exception, so a chip that times the resets through the models gets a setup check
 place of the block's bound.
 
 Output arcs hold the late clock-to-output delay only. The hold figures that the chip derives from
-them agreed within 4 ps with the routed block's earliest paths at every corner (run top-signoff-8).
+them agreed within 4.3 ps with the routed block's earliest paths at every corner (run top-signoff-12).
 
 The abstract has no antenna figures, so the chip's antenna check does not see the gates behind the
 block's inputs.
@@ -89,7 +89,7 @@ and is not edited by hand.
 
 .. pin table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Signal pins of run top-signoff-8
+.. list-table:: Signal pins of run top-signoff-12
    :header-rows: 1
    :widths: 12 12 28 12 10 13 13
 
@@ -369,7 +369,7 @@ The chip balances its clock tree to the mean arrival at the block's registers, a
 port budgets count. The insertion below is measured from the clock pin with an ideal edge at the
 pin. The earliest and latest arrivals are those of the timing models.
 
-.. list-table:: Clock insertion of run top-signoff-8 (rising edge, ns)
+.. list-table:: Clock insertion of run top-signoff-12 (rising edge, ns)
    :header-rows: 1
    :widths: 22 13 17 13 17 18
 
@@ -380,23 +380,23 @@ pin. The earliest and latest arrivals are those of the timing models.
      - ``axi_clk`` earliest to latest
      - ``clk`` mean, ``sg13g2_buf_4`` at the pin
    * - ``slow_1p08V_125C``
-     - 2.883
-     - 2.084 to 3.484
-     - 2.819
-     - 2.808 to 2.835
-     - 3.046
+     - 2.918
+     - 2.411 to 3.314
+     - 2.852
+     - 2.832 to 2.865
+     - 3.079
    * - ``typ_1p20V_25C``
-     - 1.877
-     - 1.336 to 2.354
-     - 1.776
-     - 1.766 to 1.794
-     - 1.969
+     - 1.865
+     - 1.537 to 2.121
+     - 1.805
+     - 1.785 to 1.821
+     - 1.956
    * - ``fast_1p32V_m40C``
-     - 1.319
-     - 0.927 to 1.720
-     - 1.214
-     - 1.204 to 1.233
-     - 1.368
+     - 1.274
+     - 1.047 to 1.456
+     - 1.233
+     - 1.213 to 1.250
+     - 1.323
 
 The last column is sign-off's figure, which drives the clock port with ``sg13g2_buf_4`` as the
 constraints do.
@@ -453,7 +453,7 @@ The margin is what the timing models leave at the mean arrival of the table abov
 setup or 0.05 ns hold uncertainty and without OCV. Setup is the worst of the slow corner, hold the
 worst of the fast corner.
 
-.. list-table:: Port budgets, with margins of run top-signoff-8
+.. list-table:: Port budgets, with margins of run top-signoff-12
    :header-rows: 1
    :widths: 34 10 16 20 20
 
@@ -465,53 +465,57 @@ worst of the fast corner.
    * - ``cell_data``, ``cell_frame``
      - ``clk``
      - input 3.7
-     - +0.856
-     - +0.252
+     - +1.086
+     - +0.111
    * - ``trig_word``, ``trig_valid``
      - ``clk``
      - output 4.2
-     - +1.432
-     - +0.216
+     - +1.606
+     - +0.153
    * - ``ro_ready``, ``l1a``
      - ``clk``
      - input 3.3
-     - +1.059
-     - +0.285
+     - +1.265
+     - +0.207
    * - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_error``, ``ro_busy``
      - ``clk``
      - output 3.3
-     - +1.676
-     - +0.419
+     - +0.980
+     - +0.505
    * - AXI4-Lite inputs (``s_axi_*``)
      - ``axi_clk``
      - input 7.5
-     - +3.222
-     - +0.746
+     - +3.216
+     - +0.708
    * - AXI4-Lite outputs (``s_axi_*``)
      - ``axi_clk``
      - output 7.5
-     - +6.685
-     - +0.585
+     - +6.700
+     - +0.583
    * - ``test_mode``, ``scan_en``, ``scan_in[14:0]``
      - ``clk``
      - input 3.3
-     - +2.622
-     - +0.294
+     - +2.186
+     - +0.190
    * - ``scan_out[14:0]``
      - ``clk``
      - output 3.3
-     - +1.411
-     - +0.441
+     - +1.994
+     - +0.400
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``axi_clk``
      - input and output 7.5
-     - +6.584
-     - +0.758
+     - +6.606
+     - +0.738
    * - ``rst_n``, ``axi_rst_n``
      -
      - at most 16 ns to the synchronizers
      -
      -
+
+The models' constraints hold ``test_mode`` at 0, so it has no margin of its own, and the margins
+in its row are those of ``scan_en`` and ``scan_in[14:0]``. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
+are tied low and have no margin either.
 
 The scan ports are constrained as tightly as the functional ports of their clock, which is tighter
 than the 20 ns that Edinara-DJT interface, section Ports, allows them in shift.
@@ -531,7 +535,7 @@ the pin table.
 
 .. supply table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Supply pins of run top-signoff-8
+.. list-table:: Supply pins of run top-signoff-12
    :header-rows: 1
    :widths: 8 12 22 10 28 20
 
@@ -619,13 +623,13 @@ pins, and the levels share that budget because their drops add. The chip's own d
      - 0.089% (run tile-signoff-e)
    * - ``edinara_djt`` top
      - 2.0%
-     - 0.19% on ``VDD``, 0.26% on ``VSS``, fed over every TopMetal2 strap (run top-signoff-8)
+     - 0.17% on ``VDD``, 0.15% on ``VSS``, fed over every TopMetal2 strap (run top-signoff-12)
 
 Keep-out
 ========
 
 The 300 um square at the northeast corner of the block (x 3601.92 to 3901.92 um, y 2236.38 to
-2536.38 um in run top-signoff-8) is kept free for the chip's process and temperature monitor and the
+2536.38 um in run top-signoff-12) is kept free for the chip's process and temperature monitor and the
 ESD clamp of its pad. The block places no cells, pins, wires or straps there. The routed database
 holds it as an obstruction on Metal1 to TopMetal2, and the abstract obstructs it on the same layers
 as part of the whole block, so the chip's placement and routing tools see it as occupied. Placing
@@ -636,7 +640,7 @@ SRAM test pins
 
 The eight SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) sit inside the block, and none of their pins
 reach its ports. Their test and mode pins are tied inside the block, each by a tie cell in the routed
-netlist of run top-signoff-8.
+netlist of run top-signoff-12.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +679,7 @@ Each chain runs from its ``scan_in`` bit through the tile segments listed, in th
 through the top's own flops to its ``scan_out`` bit. A tile segment ``u_tileK/n`` is the tile's
 chain n.
 
-.. list-table:: Scan chains of run top-signoff-8
+.. list-table:: Scan chains of run top-signoff-12
    :header-rows: 1
    :widths: 10 12 12 66
 
@@ -748,5 +752,5 @@ chain n.
      - 166
      - 166 top flops
 
-In run top-signoff-8 the chains hold 24,341 flops. They were traced through the routed netlists by
+In run top-signoff-12 the chains hold 24,341 flops. They were traced through the routed netlists by
 the top's scan check (``tests/scan/run.sh``), which also shifts every chain in simulation at 25 MHz.
