@@ -225,3 +225,13 @@ built = "build/flow/tile_views/djt_tile.lef"
 [[rebuilt]]
 committed = "views/djt_tile_*.lib"
 built = "build/flow/tile_views/djt_tile_*.lib"
+
+# the tile's views for the top stay committed, written by flow/tile/views.tcl
+# one corner a session
+[[rebuilt]]
+committed = "views/djt_tile.lef"
+built = "build/flow/tile_views/djt_tile.lef"
+
+[[rebuilt]]
+committed = "views/djt_tile_*.lib"
+built = "build/flow/tile_views/djt_tile_*.lib"

@@ -74,7 +74,9 @@ twelve runs pass with coverage and mutants in CI, including both resets
 ending two to four core cycles apart and a frame in every cycle during
 Level-1 traffic; equivalence proofs of the three surviving mutants; the tile
 unit-count test; the four-state check after reset; the tile with
-`SIGNOFF PASS`, its scan simulation and its timing views; the top through
+`SIGNOFF PASS`, its scan simulation and its timing views, committed in
+`views/` and held equal to the rebuilt ones by signoff's `rebuilt` check
+(added after run top-signoff-12 and run alone on its build: 8 of 8 pass); the top through
 its own clock subtrees, global route without overflow, detailed route, a
 two-round ECO with a clock trim on the routed database, and GDS; the hand-off
 views, each read back (`make views`, run top-signoff-12); and, in run
