@@ -32,9 +32,12 @@ proc unmeasured {item reason} {
 }
 
 # libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib
-read_liberty $kit/sg13g2_sram/lib/${sram_cell}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib
+# The flow and sign-off read the platform's copies of the kit's Liberty
+# (revision 0.1.3). The kit's own folder holds revision 0.1.4, whose cell
+# delays differ by one to two percent, so flat timing reads the platform's.
+set libraries $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $libraries/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib
+read_liberty $libraries/${sram_cell}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib
 
 # flat netlist
 read_verilog $netlists/djt_tile.v

@@ -28,6 +28,7 @@ for tool in openroad sta timeout; do
   command -v $tool > /dev/null || stop "no $tool on the path"
 done
 [ -n "${PDK_ROOT:-}" ] || stop "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || stop "FLOW_HOME is not set"
 rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 for file in "$top" "$tile" "$rules"; do
   [ -f "$file" ] || stop "no file $file"
