@@ -181,6 +181,7 @@ proc trim_clocks {} {
   lassign [trim_tile_range slow] tile_low tile_high
   set late_top [tcl::mathfunc::max {*}[dict values $times]]
   set late [expr {max($late_top, $tile_high)}]
+  set ::trim_late $late
   set early [expr {$late - $::trim_skew}]
 
   # The tiles follow the latest top register when it is more than the
@@ -237,4 +238,45 @@ proc trim_clocks {} {
       puts [format "clock trim: %s %.3f ns ahead, left as it is" $name $lead]
     }
   }
+}
+
+# After the trim is routed: a delay cell that legalization put far from its
+# leaf drives the long wire weakly, and the leaf's registers then come
+# later than the latest register before the trim (by up to 0.12 ns at the
+# east end of the feeder strip, where the strip is full). The last cell of
+# such a chain is swapped for a buffer.
+proc trim_correct {} {
+  sta::worst_slack -max
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match trim_delay_* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match trim_delay_* [[$iterm getInst] getName]] &&
+          ![[[$iterm getInst] getMaster] isBlock]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || [$leaf findITerm X] eq "NULL"} {
+      continue
+    }
+    set times {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [get_property $pin is_register_clock]} {
+          lappend times [trim_arrival $pin slow]
+        }
+      }
+    }
+    if {[llength $times] && [tcl::mathfunc::max {*}$times] > $::trim_late + 0.01} {
+      $inst swapMaster $strong
+      incr count
+    }
+  }
+  puts [format "clock trim: %d delay cells later than %.3f ns swapped for buffers" $count $::trim_late]
 }

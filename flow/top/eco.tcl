@@ -1,12 +1,23 @@
 # Setup and hold on the routed wires. The tree was balanced and the paths
 # repaired on estimated wires. Here the routed top is extracted as sign-off
 # extracts it, one set of wires with the corner's capacitance scale (12% up
-# at slow, 12% down at fast), and the endpoints that still miss are repaired.
-# Only the new cells move, into free sites, and only their nets are routed
-# again.
+# at slow, 12% down at fast), the clock is trimmed, and the endpoints that
+# still miss are repaired. Only the new cells move, into free sites, and
+# only their nets are routed again.
 set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+
+# The routed database is kept, so that the ECO can be run again alone.
+write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+# Constraints are read again whenever the clock moves. The port budgets
+# count from the register nearest the mean clock arrival, and sign-off
+# finds that register on the final tree (run top-signoff-12 missed hold by
+# 0.13 ps on an input that the ECO had timed from the untrimmed tree).
+proc read_constraints {} {
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+read_constraints
 
 # Extraction drops the router's patches from the database in memory, which
 # then breaks minimum area on thousands of wires. A snapshot is extracted
@@ -32,9 +43,9 @@ proc read_extracted {} {
     puts -nonewline $writer [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
     close $writer
     read_spef -corner $corner $file
-    file delete $file
   }
   file delete $snapshot $nominal $script
+  read_constraints
 }
 
 proc report_slack {label} {
@@ -45,40 +56,29 @@ proc report_slack {label} {
   }
 }
 
-# One round: repairs on the extracted wires, new and resized cells into
-# free sites with the others held, and only the nets that reach them
-# routed again. Returns the number of cells added or changed.
-proc eco_round {label trim} {
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters $inst [$inst getMaster]
+  }
+  return $masters
+}
+
+# New and resized cells go into free sites with the others held where
+# they are, and only the nets that reach them, clock nets included, are
+# routed again. The global router's incremental mode must be open.
+# Returns the number of cells added or changed.
+proc eco_route {label old} {
   set block [ord::get_db_block]
-  set old [dict create]
-  foreach inst [$block getInsts] {
-    dict set old $inst [$inst getMaster]
-  }
-  global_route -start_incremental
-  if {$trim} {
-    trim_clocks
-  }
-
-  # Slew and capacitance on the routed wires. The long nets from the
-  # feeder strip to the tiles detour round the sram columns, which the
-  # placement estimate does not see.
-  repair_design -slew_margin 5 -cap_margin 5 -verbose
-
-  # Setup and hold. This session's hold at the fast corner matched
-  # sign-off's to 1 ps in run top-signoff-8, but routing the touched nets
-  # again took 32 ps from it, which the margin covers with 18 ps to spare.
-  repair_timing -setup_margin 0 -hold_margin 0.05 -verbose
-
   set changed [lmap inst [$block getInsts] {
     expr {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst] ? [continue] : $inst}
   }]
   if {![llength $changed]} {
     global_route -end_incremental
-    puts "eco $label: nothing to repair"
+    puts "eco $label: nothing changed"
     return 0
   }
 
-  # new cells into free sites, the others held where they are
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $old $inst] && [$inst getMaster] eq [dict get $old $inst] &&
@@ -92,7 +92,6 @@ proc eco_round {label trim} {
     $inst setPlacementStatus PLACED
   }
 
-  # wires of the nets, clock nets included, that reach a new or resized cell
   set nets [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -118,19 +117,156 @@ proc eco_round {label trim} {
   return [llength $changed]
 }
 
+# SRAM inputs whose slew comes near the pin's limit (0.595 ns at the slow
+# corner) get a buffer beside the pin. The shared address, write data and
+# control registers of a pair stand by the lower SRAM's pins, and their
+# wires climb over both macros to the upper one's. Slew repair can't mend
+# that, since the resizer sees the wire's straight line and the last
+# stretch stays long; a buffer's own input takes up to 2.5 ns.
+set ::sram_pin_slew 0.4
+proc sram_pin_buffers {} {
+  set count 0
+  foreach sram $::srams {
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" ||
+          [$mterm getName] eq "A_CLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$sram getName]/[$mterm getName]"]
+      if {[get_property $pin slew_max] < $::sram_pin_slew} {
+        continue
+      }
+      set shape [$iterm getBBox]
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2000.0}]
+      if {[$shape yMin] - [$box yMin] < [$box yMax] - [$shape yMax]} {
+        set y [expr {[$box yMin] / 1000.0 - 5.0}]
+      } else {
+        set y [expr {[$box yMax] / 1000.0 + 1.0}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+        -buffer_name sram_pin_buffer -net_name sram_pin_net
+      incr count
+    }
+  }
+  puts "eco: $count sram inputs buffered beside their pins"
+}
+
+# Nets that repair_design leaves over a slew or capacitance limit get a
+# strong buffer beside their driver, which then drives only that buffer.
+# The resizer plans its buffers on the net's straight line, so a driver
+# whose routed wire detours far from it keeps the long wire (run
+# top-signoff-12 left a nand2_2 at 3.1 ns of slew).
+proc driver_buffers {} {
+  set report $::env(RESULTS_DIR)/eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set reader [open $report]
+  set lines [split [read $reader] \n]
+  close $reader
+  file delete $report
+  set nets [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin is_clock]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+    } else {
+      # an input port's net
+      set bterms [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms]
+      if {[llength $bterms] != 1} {
+        continue
+      }
+      set box [[lindex $bterms 0] getBBox]
+    }
+    dict set nets [get_full_name $net] [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
+  dict for {name location} $nets {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location $location \
+      -buffer_name driver_buffer -net_name driver_net
+  }
+  puts "eco: [dict size $nets] nets over their limits buffered beside their drivers"
+}
+
+# One repair round on the extracted wires.
+proc eco_repair {label} {
+  set old [eco_masters]
+  if {$label eq "first"} {
+    trim_correct
+  }
+
+  # Nets that the repairs cut get wires estimated from placement, and the
+  # others keep their extracted ones. Without any wire estimate, run
+  # top-signoff-12 drove detours of several hundred microns with the
+  # smallest buffer. Estimates from the global routes stop the resizer
+  # here (RSZ-0074), since the routes read back from the database miss
+  # some pins after detailed routing.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+
+  sram_pin_buffers
+
+  # Slew and capacitance on the routed wires. The long nets from the
+  # feeder strip to the tiles and the sram inputs detour round the sram
+  # columns, which the placement estimate of a cut net does not see, so
+  # the margins are wider than sign-off's difference from this session.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  driver_buffers
+
+  # Setup and hold. This session's hold at the fast corner matched
+  # sign-off's to 1 ps in run top-signoff-8, but routing the touched nets
+  # again took 32 ps from it. The next round sees that routing, so the
+  # margin is the flow's own (35 ps) rather than a wider one, which cost
+  # 852 hold cells on the feeder inputs at 50 ps.
+  repair_timing -setup_margin 0 -hold_margin 0.035 -verbose
+
+  global_route -start_incremental
+  return [eco_route $label $old]
+}
+
 read_extracted
 report_slack before
 source [file join $::env(TOP_FLOW_DIR) clock_trim.tcl]
 report_clocks before
 
-# The first round trims the clock and repairs what the routed wires show.
-# Its new cells and buffers are timed on estimated wires until routed, so
-# a second round mends what their routing shows.
-eco_round first 1
+# The clock trim is routed and extracted on its own, so that the repairs
+# and the port budgets see the final tree.
+set old [eco_masters]
+global_route -start_incremental
+trim_clocks
+eco_route trim $old
 read_extracted
-report_slack between
-if {[eco_round second 0]} {
+report_slack trimmed
+report_clocks trimmed
+
+# The first repair round mends what the routed wires show. Its new cells
+# are timed on estimated wires until they are routed, so further rounds
+# mend what their routing shows, up to three in all.
+foreach round {first second third} {
+  if {![eco_repair $round]} {
+    break
+  }
   read_extracted
+  report_slack "after the $round round"
 }
 report_slack after
 report_clocks after
+foreach corner {slow fast} {
+  file delete $::env(RESULTS_DIR)/eco_$corner.spef
+}

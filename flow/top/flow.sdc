@@ -9,6 +9,13 @@ set_clock_latency -source -late 0.5 [get_clocks axi_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The tile's view times its inputs' hold from its own tree without OCV.
+# Flat timing found the worst feeder-to-tile hold 0.066 ns below the view's
+# at the fast corner (run top-signoff-12), so the flow repairs the tile
+# inputs with 0.07 ns more hold uncertainty than sign-off's.
+set_clock_uncertainty -setup 0.25 [get_pins u_tile*/clk]
+set_clock_uncertainty -hold 0.12 [get_pins u_tile*/clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
