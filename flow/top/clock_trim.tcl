@@ -265,12 +265,9 @@ proc trim_correct {} {
       continue
     }
     set times {}
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && [get_property $pin is_register_clock]} {
-          lappend times [trim_arrival $pin slow]
-        }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins "[$leaf getName]/X"]] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend times [trim_arrival $pin slow]
       }
     }
     if {[llength $times] && [tcl::mathfunc::max {*}$times] > $::trim_late + 0.01} {

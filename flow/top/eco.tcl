@@ -171,32 +171,35 @@ proc driver_buffers {} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin is_clock]} {
+    if {[llength $pin] != 1 || [get_property $pin is_clock]} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {[llength $net] != 1 || [dict exists $nets $net]} {
       continue
     }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {[[$inst getMaster] isBlock]} {
+    set dbnet [sta::sta_to_db_net $net]
+    if {$dbnet eq "NULL"} {
+      continue
+    }
+    set driver [$dbnet getFirstOutput]
+    if {$driver ne "NULL"} {
+      if {[[[$driver getInst] getMaster] isBlock]} {
         continue
       }
-      set box [$inst getBBox]
+      set box [[$driver getInst] getBBox]
     } else {
       # an input port's net
-      set bterms [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms]
+      set bterms [$dbnet getBTerms]
       if {[llength $bterms] != 1} {
         continue
       }
       set box [[lindex $bterms 0] getBBox]
     }
-    dict set nets [get_full_name $net] [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    dict set nets $net [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   }
-  dict for {name location} $nets {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location $location \
+  dict for {net location} $nets {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location \
       -buffer_name driver_buffer -net_name driver_net
   }
   puts "eco: [dict size $nets] nets over their limits buffered beside their drivers"
