@@ -154,7 +154,8 @@ proc sram_pin_buffers {} {
 }
 
 # Nets that repair_design leaves over a slew or capacitance limit get a
-# strong buffer beside their driver, which then drives only that buffer.
+# strong buffer beside their driver (a cell, a tile's pin or a port),
+# which then drives only that buffer.
 # The resizer plans its buffers on the net's straight line, so a driver
 # whose routed wire detours far from it keeps the long wire (run
 # top-signoff-12 left a nand2_2 at 3.1 ns of slew).
@@ -183,10 +184,10 @@ proc driver_buffers {} {
       continue
     }
     set driver [$dbnet getFirstOutput]
-    if {$driver ne "NULL"} {
-      if {[[[$driver getInst] getMaster] isBlock]} {
-        continue
-      }
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+      # a tile's output: beside its pin
+      set box [$driver getBBox]
+    } elseif {$driver ne "NULL"} {
       set box [[$driver getInst] getBBox]
     } else {
       # an input port's net
@@ -205,9 +206,15 @@ proc driver_buffers {} {
   puts "eco: [dict size $nets] nets over their limits buffered beside their drivers"
 }
 
-# One repair round on the extracted wires.
-proc eco_repair {label} {
+# One repair round on the extracted wires; the last one leaves setup and
+# hold alone.
+proc eco_repair {label {timing 1}} {
   set old [eco_masters]
+
+  # Open before any edit: a net made before it gets no global route, and
+  # detailed routing then leaves it unrouted (216 SRAM input nets in a
+  # trial, where the buffers already stood on legal sites).
+  global_route -start_incremental
   if {$label eq "first"} {
     trim_correct
   }
@@ -237,9 +244,10 @@ proc eco_repair {label} {
   # again took 32 ps from it. The next round sees that routing, so the
   # margin is the flow's own (35 ps) rather than a wider one, which cost
   # 852 hold cells on the feeder inputs at 50 ps.
-  repair_timing -setup_margin 0 -hold_margin 0.035 -verbose
+  if {$timing} {
+    repair_timing -setup_margin 0 -hold_margin 0.035 -verbose
+  }
 
-  global_route -start_incremental
   return [eco_route $label $old]
 }
 
@@ -260,13 +268,22 @@ report_clocks trimmed
 
 # The first repair round mends what the routed wires show. Its new cells
 # are timed on estimated wires until they are routed, so further rounds
-# mend what their routing shows, up to three in all.
+# mend what their routing shows, up to three with timing repair.
+set changed 0
 foreach round {first second third} {
-  if {![eco_repair $round]} {
+  set changed [eco_repair $round]
+  if {!$changed} {
     break
   }
   read_extracted
   report_slack "after the $round round"
+}
+
+# The third round's hold cells drive wires that no round has judged yet
+# (a trial left a hold cell at 3.8 ns of slew on a tile input), so a last
+# round mends slew and capacitance only.
+if {$changed && [eco_repair last 0]} {
+  read_extracted
 }
 report_slack after
 report_clocks after
