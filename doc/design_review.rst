@@ -84,10 +84,9 @@ are named as in the runs table.
        repair point in the top.
      - Adjacent tile clock pins within 0.1 ns at every corner. The tile's constraints give its west and
        east inputs a minimum input delay, and the receiving tile adds the delay.
-     - Flat timing (``tests/timing/run.sh``) in run top-signoff-12: abutment hold at least +1.102 ns
-       slow and +0.329 ns fast, tile clock pins within 0.043 ns slow, skew over all flops 0.526 ns slow
-       and 0.250 ns fast: pass. Hold -0.044 ns at the fast corner from a feeder register to an input
-       register of ``u_tile2``, not an abutment: fail
+     - Flat timing (``tests/timing/run.sh``, reading sign-off's Liberty) on run top-signoff-12's
+       layout: abutment hold at least +1.149 ns slow and +0.358 ns fast, tile clock pins within
+       0.043 ns slow, skew over all flops 0.527 ns slow and 0.279 ns fast, hold +0.011 ns fast: pass
    * - R7
      - serious
      - A tile of 520 by 925 um holds 283,800 um2 of cells at 59%. Its flops alone take 69%, and with

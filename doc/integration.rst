@@ -667,6 +667,11 @@ netlist of run top-signoff-12.
 
 The SRAMs are not on the scan chains.
 
+The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of ``"6.4e-14"`` in a library whose unit is
+1 pF, where 0.064 pF is meant. The flow reads a copy with 0.064, and sign-off reads its own copy with
+the same value. Sign-off's capacitance reports of run top-signoff-12 list no ``A_DOUT`` pin at any
+corner, so the SRAMs need no listed pin limit.
+
 Scan and test
 =============
 

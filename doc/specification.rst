@@ -530,6 +530,12 @@ between it and the keep-out. A south channel of about 150 um between the SRAM bl
 spreads the input bus sideways to the tiles under the columns and carries the sector tree and the
 record gather.
 
+The address, write data and control of an SRAM pair come from registers that are shared by the
+pair and placed by one SRAM's pins, so their wires to the other SRAM climb over both macros. The
+SRAM inputs allow 0.595 ns of slew at the slow corner. After routing, every SRAM input whose slew is
+0.4 ns or more gets a buffer beside its pin in the pin channel, which then drives the short wire to
+the pin while the long wire ends at the buffer's input.
+
 A 300 um square keep-out at the northeast corner holds the chip's process and temperature monitor
 and its pad's ESD clamp. It contains no cells, pins, wires or straps.
 
@@ -583,7 +589,14 @@ between globally routed and estimated wires added. After detailed routing, a clo
 extracted database delays the leaves that feed registers more than 0.55 ns before the latest
 register, delays the tile trunk as a whole when the tiles' earliest register falls before that
 point, and delays the SRAM clock pins that lead their registers by more than 0.56 ns. Only the nets
-of the trimmed leaves are routed again.
+of the trimmed leaves are routed again, and the trim is extracted before any other repair. A delay
+cell that legalization placed far from its leaf, so that the leaf's registers come out later than
+the latest register before the trim, is then swapped for a buffer.
+
+The tile's timing views give the hold at a tile input from the tile's own tree without OCV. Flat
+timing read the worst feeder-to-tile hold 0.066 ns below the view's at the fast corner (run
+top-signoff-12), so the flow repairs the tile inputs with a hold uncertainty of 0.12 ns rather than
+0.05 ns. Sign-off's constraints keep 0.05 ns.
 
 Sizes and margins
 =================
@@ -651,7 +664,9 @@ The 0.6 ns skew target covers every flip-flop of the block, measured flat. The t
 the clock at the tile pin plus the tile's own insertion, whose spread the tile's timing views give as
 1.137 to 1.422 ns at the slow corner and 0.521 to 0.663 ns at the fast corner. Flat timing of the
 routed block read the latest tile register 0.11 ns later than the view at the slow corner (run
-top-signoff-8). With the tile pins within 0.1 ns of each other, the tiles' registers spanned 0.36 ns
+top-signoff-8, timed with the kit's Liberty revision 0.1.4). With the platform's revision 0.1.3,
+which the flow and sign-off read, flat timing of run top-signoff-12 read a skew of 0.527 ns against
+the clock trim's 0.533 ns, which counts that 0.11 ns. With the tile pins within 0.1 ns of each other, the tiles' registers spanned 0.36 ns
 at the slow corner and 0.19 ns at the fast corner in that run.
 
 .. list-table::

@@ -180,6 +180,36 @@ produce the figure.
      - 0
      - 0 (router and kit deck)
      - 434,389 (hold cells 4.44%)
+   * - top-signoff-13
+     - 7ce1d4a (clean checkout beside the locked limits)
+     - edinara_djt, ECO with routed trim, SRAM input and driver buffers
+     - detailed route; stopped in the ECO's first repair round
+     - -2.074 (slow, before the ECO's repair)
+     - --
+     - -0.127 (slow, after the trim)
+     - 0
+     - --
+     - --
+   * - top-signoff-14
+     - 1f1f3f7 (clean checkout beside the locked limits)
+     - edinara_djt, as top-signoff-13 with the driver buffers mended
+     - ECO in three rounds; stopped by the flow's check for unrouted nets
+     - +0.014 (ECO, slow)
+     - --
+     - +0.001 (ECO, fast, 0.12 ns at the tile pins)
+     - 0
+     - --
+     - --
+   * - top-signoff-14, resumed
+     - e2c6b51 (run top-signoff-14's checkout, from its global route)
+     - edinara_djt, ECO with routes for every new net and a last slew round
+     - GDS; sign-off's slack, clocks and electrical; own checks
+     - -0.021 (sign-off, slow, one endpoint)
+     - -0.021
+     - +0.037 (sign-off, fast)
+     - 0
+     - --
+     - 461,640 (hold cells 7.07%)
 
 Records
 -------

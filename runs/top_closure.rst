@@ -296,3 +296,268 @@ against the feeder lead.
    * - flat setup slow / hold fast (ns)
      - +0.069 / -0.012
      - -0.100 / -0.044
+
+Flat timing against sign-off's libraries
+----------------------------------------
+
+Flat timing of run top-signoff-12 missed setup by 0.100 ns on a path of
+the top alone (``u_cfg_bridge.command_addr[4]`` to ``rsp_rdata[31]``), on
+which sign-off read +0.075 ns. The same path in a session with sign-off's
+inputs (its layout, its slow parasitics, ``flow/top/func.sdc``) gave the
+same wires but launch and capture clocks 1.3% later and 1.5% earlier and
+a data path 1.6% longer in flat timing. Flat timing read the kit's own
+Liberty (``libs.ref``, revision 0.1.4); the flow and sign-off read the
+platform's copies (revision 0.1.3), and so does flat timing now. On run
+top-signoff-12's layout it then passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run top-signoff-12's layout
+     - Liberty 0.1.4
+     - Liberty 0.1.3
+   * - setup, slow (ns)
+     - -0.100
+     - +0.074
+   * - hold, slow / fast (ns)
+     - +0.118 / -0.044
+     - +0.163 / +0.011
+   * - skew over every flop, slow / fast (ns)
+     - 0.526 / 0.250
+     - 0.527 / 0.279
+   * - insertion, slow (ns)
+     - 3.696
+     - 3.645
+
+The worst fast hold path is still the one from ``u_feeder.cells[694]`` to
+an input register of ``u_tile2``: +0.011 ns flat against +0.077 ns at the
+tile's pin in sign-off, where the tile's view times the hold without OCV
+on the tile's own tree. Of the 1,536 tile inputs, 7 had under 0.1 ns of
+hold at the pin in sign-off and 76 under 0.15 ns. The flow's constraints
+now give the tile clock pins 0.12 ns of hold uncertainty (0.05 ns and the
+0.066 ns difference), so that the tree stage and the ECO repair these
+inputs to the flat figure; sign-off's constraints are unchanged.
+
+ECO trials on run top-signoff-12's routed database
+--------------------------------------------------
+
+Run top-signoff-12's global route was routed again in a scratch work
+folder (4 minutes of detailed routing at 8 threads) and saved before its
+ECO, and the reworked ECO was run on it four times. What the trials
+showed:
+
+* Re-reading the constraints after the clock trim moves the reference
+  register of the port budgets to the one that sign-off picks. In the
+  trial the trim had made some feeder registers the latest of the top,
+  and the ECO found 852 hold misses, most of them inside the 0.05 ns
+  margin; the worst (-0.341 ns at the slow corner on ``cell_data[1519]``)
+  was at the east end of the feeder strip, where the trim came out late
+  (below).
+  Run top-signoff-12's ECO had timed these against the untrimmed tree's
+  reference and found 26.
+* Estimates from the global routes for the nets that the repairs cut
+  stop the resizer: ``[ERROR EST-0104] inconsistent parasitics state``
+  once the trim had added cells, and ``[ERROR RSZ-0074] Failed to build
+  tree from global routes for pin '_08166_/Y'`` once the trim was routed
+  on its own, since the routes read back after detailed routing miss
+  pins. Estimates from placement serve.
+* The trim's delay cells were legalized up to 114 um from their leaves at
+  the east end of the feeder strip, which is full beside the keep-out,
+  and drove that wire weakly: the leaves behind ``trim_delay_73`` and
+  ``trim_delay_70`` came out at 3.72 ns at the slow corner (late
+  arrival), the latest of the top, and the ECO's skew read 0.607 ns.
+  Run top-signoff-12 had the same cells in the same places.
+* Slew repair left the SRAM inputs as they were (159 slew misses after
+  three rounds, worst ``u_sram5.u_macro/A_DIN[22]`` 1.88 ns against
+  0.595 ns): a pair's address, write data and control registers sit by
+  one SRAM's pins, the wires climb over both macros to the other's, and
+  the resizer plans buffers on the straight line. The same held for a
+  ``nand2_2`` (``_08117_``, 2.9 ns) and for the port net ``test_mode``.
+
+The fourth trial had the SRAM input buffers and the trim swap, but not
+yet the driver buffers, and repaired hold with a 0.05 ns margin. Its
+figures on its own extraction (``flow/top/eco.tcl``'s report, and slew
+and capacitance counted by ``report_check_types`` at the slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-signoff-12, its ECO
+     - fourth trial
+   * - setup slow, hold slow / fast (ns)
+     - +0.075, +0.122 / +0.039
+     - +0.056, +0.135 / +0.017 (0.12 ns hold uncertainty at the tile pins)
+   * - skew over the top's registers and the tiles, slow (ns)
+     - 0.533
+     - 0.550
+   * - tile pins within, slow (ns)
+     - 0.042
+     - 0.085
+   * - slew and capacitance misses, slow
+     - 170 and 163 (sign-off)
+     - 3 and 39
+   * - hold cells (share of the top's cell area)
+     - 1,180 (4.44%)
+     - 2,046 (7.26%)
+
+Three slew misses were left on the ``nand2_2`` and its two loads, and the
+capacitance misses were on drivers of up to 0.36 pF against 0.30 pF,
+whose nets slew repair had cut and then judged on their placement
+estimates. The tile pins moved apart by 0.035 ns while no net of the
+tile trunk was touched (its buffers and their loads were the same before
+and after), most likely from the wires that the ECO routed beside the
+trunk; this was not read further.
+
+The ECO now routes and extracts the trim on its own, swaps a trim cell
+whose leaf comes out later than the latest register before the trim for
+a buffer, buffers every SRAM input whose slew is 0.4 ns or more beside its
+pin (280 in the trial), buffers every net still over a limit after slew
+repair beside its driver or port, reads the constraints again after every
+extraction, and repairs hold with the flow's margin of 0.035 ns in up to
+three rounds.
+
+Run top-signoff-13: stopped in the ECO
+--------------------------------------
+
+Commit 7ce1d4a, ``make -j2 signoff THREADS=8`` in a clean checkout beside
+a copy of the locked limits, tile stages reused by content digest. The
+tree stage left 1,150 hold cells (1,148 in run top-signoff-12) and global
+route ended without overflow. The ECO trimmed 194 leaves and four SRAM
+clocks, and after the trim had been routed the top's registers spanned
+2.943 to 3.475 ns at the slow corner (skew 0.532 ns with the tiles), so
+no trim cell was swapped. It buffered 281 SRAM inputs beside their pins,
+and slew repair found 445 slew and 386 capacitance misses. The driver
+buffers then stopped the run:
+
+::
+
+    [INFO RSZ-0038] Inserted 364 buffers in 714 nets.
+    Error: detail_route.tcl, 73 invalid command name "NULL"
+
+The procedure had looked the driver up in the database by the timer's
+name and found nothing, most likely on a register whose name holds
+brackets, which the database writes escaped (not confirmed). It now takes the database's net from the
+timer's net object. A trial on a copy of the database with a capacitance
+limit of 0.05 pF on every net buffered 4,238 nets without an error.
+
+Run top-signoff-14: stopped on unrouted nets
+--------------------------------------------
+
+Commit 1f1f3f7, ``make -j2 signoff THREADS=8`` in a clean checkout beside
+a copy of the locked limits, tile stages reused by content digest. The
+top's flow was the same as run top-signoff-13's up to the ECO, whose
+three rounds then ran to the end (35 minutes):
+
+::
+
+    eco trim: 198 cells added, 198 new or changed, 255 nets routed again
+    eco: 281 sram inputs buffered beside their pins
+    eco: 39 nets over their limits buffered beside their drivers
+    eco first: 1248 cells added, 1615 new or changed, 3665 nets routed again
+    eco second: 131 cells added, 162 new or changed, 446 nets routed again
+    eco third: 184 cells added, 184 new or changed, 367 nets routed again
+    eco after slow: setup 0.014 ns, hold 0.104 ns
+    eco after fast: setup 2.900 ns, hold 0.001 ns
+    clocks after slow: top registers 2.921 to 3.451 ns, mean 3.063, farthest from it 0.388; tiles 2.966 to 3.413 (pins within 0.053); skew 0.530
+    Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The flow's check after its detailed route found nets without wires. The
+ECO had opened the global router's incremental mode only after its SRAM
+input buffers and repairs, and a net made before that gets no global
+route unless legalization moves one of its cells afterwards. The SRAM
+input buffers stood on legal sites already. A trial on the same code
+(the fourth above, done again on run top-signoff-13's database) had left
+216 such nets, every one from an SRAM input buffer to its pin, and its
+slew and capacitance figures had counted those nets without wires, so
+they are void for the SRAM inputs. The incremental mode now opens at the
+start of each round, as in run top-signoff-12's ECO.
+
+The fast hold of 0.001 ns is the flow's, with 0.12 ns of hold uncertainty
+at the tile pins. The trial's database, timed with sign-off's constraints
+on its own extraction, had its worst fast hold on the feeder inputs at
++0.037 ns. The trial also left two slew misses on a tile's output
+(``u_tile0/cfg_rsp_out[31]``, 3.79 ns at the slow corner), which the
+driver buffers had passed over because a tile drove it; a buffer now
+stands beside such a pin too, and a last round after the third mends
+slew and capacitance without timing repair.
+
+Run top-signoff-14, resumed from its global route
+-------------------------------------------------
+
+Commit e2c6b51 was pulled into run top-signoff-14's checkout and
+``make -j2 signoff THREADS=8`` was run again there. Its placement, tree
+and global route were kept, since the flow's own rules found them
+current, so that the run started at detailed routing with the mended ECO.
+This is no clean run. The tile was signed off again (``SIGNOFF PASS
+djt_tile``). The ECO took 46 minutes of a 58-minute routing stage,
+beside the tile's sign-off:
+
+::
+
+    eco first: 1249 cells added, 1616 new or changed, 3667 nets routed again
+    eco after the first round slow: setup 0.008 ns, hold 0.076 ns
+    eco second: 150 cells added, 176 new or changed, 450 nets routed again
+    eco after the second round slow: setup 0.018 ns, hold 0.104 ns
+    eco third: 289 cells added, 289 new or changed, 577 nets routed again
+    eco after the third round slow: setup -0.018 ns, hold 0.149 ns
+    eco last: 10 cells added, 10 new or changed, 20 nets routed again
+    eco after slow: setup -0.021 ns, hold 0.149 ns
+    eco after fast: setup 2.898 ns, hold 0.030 ns
+    clocks after slow: top registers 2.918 to 3.470 ns, mean 3.063, farthest from it 0.407; tiles 2.972 to 3.426 (pins within 0.059); skew 0.552
+
+Sign-off's slack, clocks and electrical checks were run on the result at
+once (``signoff run --only slack,clocks,electrical``, which is no
+sign-off), beside the full sign-off that ``make signoff`` started:
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 68 s
+            fail pending/*: nothing fails under the pending row edinara_djt:electrical:*: remove the row
+    FAIL  slack        38 of 40 items passed, 68 s
+            fail setup/func/slow_1p08V_125C: -0.021116 ns (at least 0), u_readout.beat[1]$_DFFE_PN0P_/Q to u_readout.ro_data[8]$_DFF_PN0_/D; 1 of 10690 endpoints miss, by 0.02112 ns in all
+            fail pending/hold/*/fast_1p32V_m40C: nothing fails under the pending row edinara_djt:slack:hold/*/fast_1p32V_m40C: remove the row
+    PASS  clocks       16 of 16 items passed, 250 s
+    figures: period_ns=8.316 setup_slack_ns=-0.021116 hold_slack_ns=0.036794
+
+Slew and capacitance pass at every corner, and so does hold (+0.037 ns
+at the fast corner). Setup misses on one endpoint, in the readout
+buffer's output multiplexer, whose beat counter drives 150 fF and a chain
+of ``buf_1`` placement buffers: the third round repaired setup to its
+margin of 0 ns, and routing that round's 289 cells took 0.036 ns from it.
+The own checks passed but for flat timing, which found the same path
+(-0.021 ns); flat hold was +0.039 ns at the fast corner, skew 0.552 ns at
+the slow corner and 0.296 ns at the fast one, the tile pins within
+0.058 ns, insertion 3.643 ns. The hold cells came to 1,998, 7.07% of the
+top's cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-12
+     - top-signoff-14, resumed
+   * - setup slow / hold fast, sign-off (ns)
+     - +0.075 / -0.000134
+     - -0.021 / +0.037
+   * - slew and capacitance misses, slow
+     - 170 and 163
+     - 0 and 0
+   * - flat setup slow / hold fast (ns)
+     - +0.074 / +0.011 (flat timing run again with sign-off's Liberty)
+     - -0.021 / +0.039
+   * - skew over every flop, flat, slow / fast (ns)
+     - 0.527 / 0.279
+     - 0.552 / 0.296
+   * - hold cells (share of the top's cell area)
+     - 1,180 (4.44%)
+     - 1,998 (7.07%)
+
+The ECO now keeps 0.04 ns of setup margin in its timing rounds, the
+0.036 ns that the third round's routing took. That change has not been
+run. The ECO no longer mends only the last misses: after the trim it
+carries the hold repair after the trim, which delays the feeder strip
+and moves the port budgets' reference register (848 hold cells in its
+three timing rounds, 271 of them in the third; they were not counted by
+cause in this run), the SRAM input buffers (334), slew repair (451
+buffers) and the driver buffers (65).

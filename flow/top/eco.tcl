@@ -244,8 +244,10 @@ proc eco_repair {label {timing 1}} {
   # again took 32 ps from it. The next round sees that routing, so the
   # margin is the flow's own (35 ps) rather than a wider one, which cost
   # 852 hold cells on the feeder inputs at 50 ps.
+  # Routing a round's cells took 0.036 ns of setup in run top-signoff-14's
+  # third round (+0.018 to -0.018 ns), so setup keeps as much margin.
   if {$timing} {
-    repair_timing -setup_margin 0 -hold_margin 0.035 -verbose
+    repair_timing -setup_margin 0.04 -hold_margin 0.035 -verbose
   }
 
   return [eco_route $label $old]
