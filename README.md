@@ -79,8 +79,8 @@ stopped after its ECO on nets that the ECO had left without a global
 route. Commit e2c6b51 mended that, and the run was resumed in the same
 checkout from its global route, so that it is no clean run. The tile was
 signed off again. Sign-off's slack, clocks and electrical checks and the
-own checks were run on the resumed run's layout; the full sign-off of the
-top was still running when these figures were committed.
+own checks were run on the resumed run's layout, and its full sign-off
+gave 29 passed checks, failing slack, record and a stale pending row.
 
 | figure | run top-signoff-12 | run top-signoff-14, resumed |
 |---|---|---|
@@ -128,12 +128,14 @@ Open, each with its figure in `signoff/pending`:
   margin, which has not been run.
 - The top has not had a clean `make signoff` since run top-signoff-12:
   run top-signoff-13 stopped in its ECO and run top-signoff-14 on unrouted
-  nets, and the resumed run's full sign-off (DRC, LVS, IR and the rest)
-  had not ended when these figures were committed.
-- `runs/signoff.csv` holds run top-signoff-12's figures; run
-  top-signoff-14's setup and hold differ from them by more than the
-  record check's 2%, so that check is expected to fail until a passing run
-  is recorded.
+  nets. The resumed run's full sign-off ended with 29 checks passed (DRC,
+  LVS, IR, routing, antennas, clocks among them) and failed slack (the
+  setup miss), electrical (only its stale pending row, since removed) and
+  record.
+- `runs/signoff.csv` holds run top-signoff-12's figures; the resumed run's
+  cell area (476,670 um2 against 448,650) and excepted endpoints (7,564
+  against 7,580) lie outside the record check's 2%, so record fails until
+  a passing run is recorded.
 - `signoff run --release` was run on the tile in run top-signoff-12's build
   and passed; it was not run on the top. Release 1.0 goes out from run
   top-signoff-12's routed database with the top not signed off.
