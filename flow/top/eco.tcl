@@ -270,9 +270,14 @@ report_clocks trimmed
 
 # The first repair round mends what the routed wires show. Its new cells
 # are timed on estimated wires until they are routed, so further rounds
-# mend what their routing shows, up to three with timing repair.
+# mend what their routing shows, until a round changes nothing. In a trial
+# on run top-signoff-14's routed database, routing the second round's
+# cells took setup from -0.021 to -0.706 ns and the third round left
+# -0.192 ns, while a fourth round, timed from the extraction, resized two
+# cells and routed them at +0.168 ns against +0.162 ns estimated.
+set rounds {first second third fourth fifth sixth}
 set changed 0
-foreach round {first second third} {
+foreach round $rounds {
   set changed [eco_repair $round]
   if {!$changed} {
     break
@@ -281,12 +286,17 @@ foreach round {first second third} {
   report_slack "after the $round round"
 }
 
-# The third round's hold cells drive wires that no round has judged yet
-# (a trial left a hold cell at 3.8 ns of slew on a tile input), so a last
-# round mends slew and capacitance only.
-if {$changed && [eco_repair last 0]} {
-  read_extracted
+# Cells of a sixth round drive wires that no round has judged yet (a
+# trial left a hold cell at 3.8 ns of slew on a tile input), so a last
+# round then mends slew and capacitance only.
+if {$changed} {
+  eco_repair last 0
 }
+
+# The figures below come from the final wires: a round that changes
+# nothing leaves the repairs' estimates in place (a trial reported
+# +0.203 ns of setup where the extraction gave -0.192 ns).
+read_extracted
 report_slack after
 report_clocks after
 foreach corner {slow fast} {
