@@ -210,6 +210,16 @@ produce the figure.
      - 0
      - --
      - 461,640 (hold cells 7.07%)
+   * - top-signoff-15
+     - bb36908 (clean checkout beside the locked limits)
+     - edinara_djt, ECO with 0.04 ns of setup margin
+     - stopped by hand after the ECO's first round, once a trial of the same ECO on run top-signoff-14's database had ended at -0.192 ns after three rounds
+     - -0.192 (the trial, extracted, slow)
+     - --
+     - +0.035 (the trial, ECO, fast)
+     - 0
+     - --
+     - --
 
 Records
 -------

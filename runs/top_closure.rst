@@ -561,3 +561,57 @@ and moves the port budgets' reference register (848 hold cells in its
 three timing rounds, 271 of them in the third; they were not counted by
 cause in this run), the SRAM input buffers (334), slew repair (451
 buffers) and the driver buffers (65).
+
+ECO rounds, trials at commit 8fca179
+------------------------------------
+
+The ECO with 0.04 ns of setup margin was run alone on run
+top-signoff-14's routed database before its ECO (ORFS ``run`` target with
+the flow's settings, eight threads, as in the flow). Run top-signoff-15
+(``make -j2 signoff`` in a clean clone of commit bb36908) reached the same
+ECO. Its clock trim lines equalled the trial's, but its first round added
+1,249 cells against the trial's 1,248, so a database read back from disk
+does not repeat the flow's session exactly. The run was stopped by hand
+after its first round's routing, once the trial had shown the fault
+below, and its outcome is not known. The trial's rounds:
+
+::
+
+    eco after the first round slow: setup -0.021 ns, hold 0.088 ns
+    eco after the second round slow: setup -0.706 ns, hold 0.117 ns
+    eco after the third round slow: setup -0.192 ns, hold 0.117 ns
+    eco last: nothing changed
+    eco after slow: setup 0.203 ns, hold 0.117 ns
+    eco after fast: setup 2.908 ns, hold 0.035 ns
+
+The final +0.203 ns is not the routed figure. The last round changed
+nothing, so nothing was extracted after it, and the figure came from the
+repairs' estimates. An extraction of the written database in a session of
+its own, with the slow corner's capacitance scale and the sign-off
+constraints, gave -0.192 ns (the same session gave run top-signoff-14's
+-0.021 ns, equal to sign-off's). The worst path runs from the readout's
+beat counter through the output multiplexer, as in run top-signoff-14,
+but on a chain of buffers that the second and third rounds had added:
+
+::
+
+    u_readout.beat[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   0.157 pF  1.011 ns
+    fanout16009/X (sg13g2_buf_1)                          0.206 pF  1.002 ns
+    place10310/X (sg13g2_buf_2)                           0.468 pF  0.731 ns
+    u_readout.ro_data[57]$_DFF_PN0_/D                     slack -0.192 ns
+
+Each round timed its own cells on estimated wires and routed them at
+once, and no round after the third saw them on extracted wires. A fourth
+round was then run alone on the trial's result. It started from the
+extraction, resized two cells, and its routing agreed with its estimate:
+
+::
+
+    eco start slow: setup -0.192 ns, hold 0.117 ns
+    eco after_timing slow: setup 0.162 ns, hold 0.117 ns
+    eco fourth: 0 cells added, 2 new or changed, 8 nets routed again
+    eco routed slow: setup 0.168 ns, hold 0.118 ns
+
+The ECO now repeats its rounds until one changes nothing, up to six, and
+ends with a last slew round only when the sixth still changed cells. Its
+closing figures always come from a fresh extraction.
