@@ -230,6 +230,13 @@ proc eco_repair {label {timing 1}} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
 
+  # The resizer estimates every net that has no reduced wire model yet
+  # from placement, and reading the extraction leaves none. A full timing
+  # update reduces the extracted wires first, so that the repairs see them
+  # (without it a round saw no setup miss where the extraction gave
+  # -0.192 ns).
+  report_slack "before the $label round"
+
   sram_pin_buffers
 
   # Slew and capacitance on the routed wires. The long nets from the
