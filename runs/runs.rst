@@ -220,6 +220,16 @@ produce the figure.
      - 0
      - --
      - --
+   * - top-signoff-16
+     - f9a8476 (clean checkout beside the locked limits)
+     - edinara_djt, ECO rounds until one changes nothing
+     - stopped by hand after the ECO's first round, once a trial of the same ECO had shown its repairs timed on placement estimates (-0.192 ns, unchanged by a fourth round)
+     - -0.192 (the trial, extracted, slow)
+     - --
+     - +0.035 (the trial, ECO, fast)
+     - 0
+     - --
+     - --
 
 Records
 -------

@@ -612,6 +612,36 @@ extraction, resized two cells, and its routing agreed with its estimate:
     eco fourth: 0 cells added, 2 new or changed, 8 nets routed again
     eco routed slow: setup 0.168 ns, hold 0.118 ns
 
-The ECO now repeats its rounds until one changes nothing, up to six, and
-ends with a last slew round only when the sixth still changed cells. Its
-closing figures always come from a fresh extraction.
+The ECO then repeated its rounds until one changed nothing, up to six,
+ending with a last slew round only when the sixth still changed cells,
+and its closing figures came from a fresh extraction (commit f9a8476).
+Run top-signoff-16 started from a clean clone of that commit, and the
+same ECO was tried again alone on run top-signoff-14's database. There
+the fourth round changed nothing:
+
+::
+
+    eco after the third round slow: setup -0.192 ns, hold 0.117 ns
+    [INFO RSZ-0098] No setup violations found
+    eco fourth: nothing changed
+    eco after slow: setup -0.192 ns, hold 0.117 ns
+
+The round's own sequence was then run alone on that result, with the
+slack reported after each step:
+
+::
+
+    eco start slow: setup -0.192 ns, hold 0.117 ns
+    eco after_design slow: setup 0.203 ns, hold 0.117 ns
+    [INFO RSZ-0098] No setup violations found
+
+The resizer estimates a net from placement whenever the net has no
+reduced wire model, and reading the extracted SPEF leaves every net
+without one until the timer has run. Slew repair, the first step of each
+round, therefore replaced the extracted wires of the whole design with
+placement estimates, and every round so far, in every run, repaired
+setup and hold on those. The standalone fourth round above had reported
+its slack between reading the SPEF and its repairs, which made the
+reduced models, so it saw the real wires. Each round now times the
+design once after reading the extraction (commit b2ba238), and run
+top-signoff-16 was stopped by hand after its first round.
