@@ -639,8 +639,8 @@ The resizer estimates a net from placement whenever the net has no
 reduced wire model, and reading the extracted SPEF leaves every net
 without one until the timer has run. Slew repair, the first step of each
 round, therefore replaced the extracted wires of the whole design with
-placement estimates, and every round so far, in every run, repaired
-setup and hold on those. The standalone fourth round above had reported
+placement estimates, and every round since commit 7ce1d4a (runs
+top-signoff-13 to 16) repaired setup and hold on those. The standalone fourth round above had reported
 its slack between reading the SPEF and its repairs, which made the
 reduced models, so it saw the real wires. Each round now times the
 design once after reading the extraction (commit b2ba238), and run
