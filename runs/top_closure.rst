@@ -645,3 +645,82 @@ its slack between reading the SPEF and its repairs, which made the
 reduced models, so it saw the real wires. Each round now times the
 design once after reading the extraction (commit b2ba238), and run
 top-signoff-16 was stopped by hand after its first round.
+
+Run top-signoff-17
+------------------
+
+Commit b2ba238, ``make -j2 signoff THREADS=8`` in a clean clone placed
+beside a copy of the locked limits, with the tile's stages reused by
+content digest. The top's flow took 98 minutes, 66 of them in the
+routing stage, whose ECO ran five rounds with timing repair and stopped
+at a sixth that changed nothing:
+
+::
+
+    eco first: 1249 cells added, 1616 new or changed, 3667 nets routed again
+    eco after the first round slow: setup 0.008 ns, hold 0.076 ns
+    eco second: 150 cells added, 177 new or changed, 456 nets routed again
+    eco after the second round slow: setup 0.052 ns, hold 0.104 ns
+    eco after the second round fast: setup 2.898 ns, hold 0.018 ns
+    eco third: 289 cells added, 289 new or changed, 577 nets routed again
+    eco after the third round slow: setup -0.018 ns, hold 0.149 ns
+    eco fourth: 22 cells added, 23 new or changed, 46 nets routed again
+    eco after the fourth round slow: setup 0.187 ns, hold 0.157 ns
+    eco fifth: 3 cells added, 3 new or changed, 6 nets routed again
+    eco sixth: nothing changed
+    eco after slow: setup 0.187 ns, hold 0.159 ns
+    eco after fast: setup 2.898 ns, hold 0.035 ns
+    clocks after slow: top registers 2.918 to 3.470 ns, mean 3.063, farthest from it 0.407; tiles 2.972 to 3.426 (pins within 0.059); skew 0.552
+    clocks after fast: top registers 1.251 to 1.519 ns, mean 1.318, farthest from it 0.201; tiles 1.327 to 1.516 (pins within 0.047); skew 0.267
+
+The first three rounds added as many cells as those of run
+top-signoff-14, resumed, and the third again left -0.018 ns on the
+readout multiplexer (``u_readout.ro_data[8]``). The fourth round started from the extracted
+figure, resized one cell on that path and added 12 hold cells, and the
+extraction after its routing gave the +0.187 ns that its repair had
+estimated:
+
+::
+
+    eco before the fourth round slow: setup -0.018 ns, hold 0.149 ns
+       0* | ... |   -0.018 | ... | u_readout.ro_data\[8\]$_DFF_PN0_/D
+    final | ... |    0.187 | ... | u_cfg_bridge.rsp_rdata\[31\]$_SDFFE_PN0P_/D
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+
+Hold cells by cause (``scripts/hold_causes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - after the tree
+     - final
+   * - ``cell_data`` inputs
+     - 642
+     - 1,471
+   * - other inputs
+     - 150
+     - 151
+   * - register to register
+     - 352
+     - 361
+   * - SRAM paths
+     - 0
+     - 0
+   * - tile pins
+     - 6
+     - 29
+   * - in all
+     - 1,150
+     - 2,012
+
+The ECO's hold cells sit on the feeder inputs, as in runs top-signoff-11
+and 14, where the trim delays the feeder leaves and with them the port
+budgets' reference register. The share came to 7.11% of the top's cell
+area (2,012 cells, 32,855 of 461,879 um2), under the 8% bound. Flat
+timing across the hierarchy: setup +0.187 ns at the slow corner, hold
++0.039 ns at the fast one, skew 0.552 ns at slow and 0.296 ns at fast,
+insertion 3.643 ns, the tile clock pins within 0.058 ns, every abutment
+at least +0.344 ns of hold at the fast corner, SRAM leads 0.453 to
+0.557 ns.
