@@ -2,16 +2,17 @@
 Edinara-DJT integration notes
 =============================
 
-Edinara-DJT (``edinara_djt``) is a hard macro of 3901.92 by 2536.38 um (run top-signoff-12) that
+Edinara-DJT (``edinara_djt``) is a hard macro of 3901.92 by 2536.38 um (run top-signoff-17) that
 holds six abutted tiles, eight SRAMs and the top logic of the delayed-jet tagger. It takes the cells
 of one 72-tower sector on its north edge, gives the trigger word and the Level-1 readout on its east
 edge, and is configured through AXI4-Lite on its west edge. Its south edge has no pins. The function
 of each port is given in Edinara-DJT interface, section Ports, and the design in Edinara-DJT
 specification.
 
-Figures that a layout run produces name that run in their table. The figures given here come from
-run top-signoff-12, and the views were written from its routed database by ``make views``. A later run
-replaces each such table as a whole.
+Figures that a layout run produces name that run in their table, and a later run replaces each such
+table as a whole. The pin and supply tables and the hand-off views come from run top-signoff-17, which
+is signed off. The clock insertion, port budget and scan chain tables, and the figures in the text
+that name it, come from run top-signoff-12 and have not been renewed.
 
 Hand-off views
 ==============
@@ -61,11 +62,18 @@ the folder to write, so that the views of another build can be made.
 
 The timing models are written with ``write_timing_model`` from the flow's constraints, in which
 ``scan_en`` is left free, so each port's arcs cover both modes. The port constraints, derates, source
-latency and the port drivers are left out. The arcs count from the block's clock pins and so contain
+latency, the port drivers and the flow's extra uncertainty at the tile clock pins are left out. The arcs count from the block's clock pins and so contain
 the clock insertion. Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``,
 which are the earliest and latest arrival over every register and macro clock pin (the tiles' own
 insertion included), not the mean that the chip balances to. The models give ``VDD`` and ``VSS`` as
 plain input pins without timing, as the tile's models do.
+
+In run top-signoff-17 the fast model's ``max_clock_tree_path`` of ``clk`` on the falling edge is
+0.828 ns, against 1.490 ns in the block, and ``make views`` fails on that figure. The block's latest
+falling edge is at a tile, 0.828 ns to the tile's clock pin and 0.662 ns inside it, and
+``write_timing_model`` leaves the tile's own latency out. Every other figure of the three models agrees
+within 10 ps. No register of the block is clocked on the falling edge, so the figure bounds only the
+chip's view of the block's clock tree.
 
 The resets are constrained in the block by ``set_max_delay -ignore_clock_latency`` of 16 ns. The
 models carry setup arcs for them that count the clock latency, because a timing model holds no such
@@ -89,7 +97,7 @@ and is not edited by hand.
 
 .. pin table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Signal pins of run top-signoff-12
+.. list-table:: Signal pins of run top-signoff-17
    :header-rows: 1
    :widths: 12 12 28 12 10 13 13
 
@@ -535,7 +543,7 @@ the pin table.
 
 .. supply table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Supply pins of run top-signoff-12
+.. list-table:: Supply pins of run top-signoff-17
    :header-rows: 1
    :widths: 8 12 22 10 28 20
 
@@ -669,8 +677,9 @@ The SRAMs are not on the scan chains.
 
 The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of ``"6.4e-14"`` in a library whose unit is
 1 pF, where 0.064 pF is meant. The flow reads a copy with 0.064, and sign-off reads its own copy with
-the same value. Sign-off's capacitance reports of run top-signoff-12 list no ``A_DOUT`` pin at any
-corner, so the SRAMs need no listed pin limit.
+the same value. In run top-signoff-17 sign-off named ``u_sram4.u_macro/A_DOUT[62]`` as the worst load
+at the fast corner, 9.3 fF against 64 fF, so it holds these pins to 64 fF. None is over at any corner,
+and the SRAMs need no listed pin limit.
 
 Scan and test
 =============

@@ -98,10 +98,13 @@ for pair in slow:1.12 typ:1 fast:0.88; do
 done
 
 # timing models, one corner a session, and the constraints of each mode
-# Each session runs on one thread, three at a time.
+# Each session runs on one thread, three at a time. The flow's extra
+# uncertainty at the tile clock pins is a repair margin of the flow alone,
+# so the models are written without it.
+grep -v '^set_clock_uncertainty .*get_pins' "$results/6_final.sdc" > "$work/flow.sdc"
 jobs=""
 for corner in slow typ fast; do
-  ( export VIEW_CORNER=$corner VIEW_SDC=$results/6_final.sdc
+  ( export VIEW_CORNER=$corner VIEW_SDC=$work/flow.sdc
     session liberty_$corner "VIEWS liberty $corner done" \
       openroad -no_init -no_splash -threads 1 -exit "$flow/views.tcl" ) &
   jobs="$jobs $!"
