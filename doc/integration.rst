@@ -72,8 +72,8 @@ In run top-signoff-17 the fast model's ``max_clock_tree_path`` of ``clk`` on the
 0.828 ns, against 1.490 ns in the block, and ``make views`` fails on that figure. The block's latest
 falling edge is at a tile, 0.828 ns to the tile's clock pin and 0.662 ns inside it, and
 ``write_timing_model`` leaves the tile's own latency out. Every other figure of the three models agrees
-within 10 ps. No register of the block is clocked on the falling edge, so the figure bounds only the
-chip's view of the block's clock tree.
+within 10 ps. A chip that reads the falling edge's latest insertion from the fast model must add
+0.662 ns to it.
 
 The resets are constrained in the block by ``set_max_delay -ignore_clock_latency`` of 16 ns. The
 models carry setup arcs for them that count the clock latency, because a timing model holds no such
