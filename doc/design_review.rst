@@ -14,9 +14,9 @@ Bench runs are named by their plusargs, and a test with two runs (``test=reset``
 stands on the frozen RTL, where all twelve runs pass. Rows S5 and L1 are covered by the cases
 ``reset_pair`` in ``test=reset`` and ``level1_frame_storm`` in ``test=frame`` and ``test=readout``. The
 tile test is ``tests/tile_units``, which checks tiles 0, 2 and 5 against the model at 4, 6 and 12 region
-units, and it passed in runs top-signoff-8 and top-signoff-12. Layout and timing results come from the
-run that each row names (sign-off of both levels, flat timing and the project's own checks), and runs
-are named as in the runs table.
+units, and it passed in runs top-signoff-8, top-signoff-12 and top-signoff-17. Layout and timing results
+come from the run that each row names (sign-off of both levels, flat timing and the project's own
+checks), and runs are named as in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +84,9 @@ are named as in the runs table.
        repair point in the top.
      - Adjacent tile clock pins within 0.1 ns at every corner. The tile's constraints give its west and
        east inputs a minimum input delay, and the receiving tile adds the delay.
-     - Flat timing (``tests/timing/run.sh``, reading sign-off's Liberty) on run top-signoff-12's
-       layout: abutment hold at least +1.149 ns slow and +0.358 ns fast, tile clock pins within
-       0.043 ns slow, skew over all flops 0.527 ns slow and 0.279 ns fast, hold +0.011 ns fast: pass
+     - Flat timing (``tests/timing/run.sh``, reading sign-off's Liberty) in run top-signoff-17:
+       abutment hold at least +0.344 ns fast, tile clock pins within 0.058 ns slow and 0.047 ns
+       fast, skew over all flops 0.552 ns slow and 0.296 ns fast, hold +0.039 ns fast: pass
    * - R7
      - serious
      - A tile of 520 by 925 um holds 283,800 um2 of cells at 59%. Its flops alone take 69%, and with
@@ -102,18 +102,18 @@ are named as in the runs table.
        83% of its tracks.
      - The east column is placed at least 230 um from the keep-out, and the south channel is about
        150 um.
-     - Global route of the top with the whole bus in run top-signoff-12: no overflow on any layer:
-       pass. After two rounds of slew repair on the extracted wires, 170 slew and 163 capacitance
-       misses remain at the slow corner, on SRAM address and data inputs and repair buffers (sign-off,
-       electrical): fail
+     - Global route of the top with the whole bus in run top-signoff-17: no overflow on any layer:
+       pass. Slew, capacitance and fanout at every corner after the ECO (sign-off, electrical): no
+       pin over its limit: pass
    * - R9
      - serious
      - SRAM write hold at the slow corner (``A_DIN`` 1.06 ns, ``A_ADDR`` 0.85 ns) needs about 17,200 um2
        of delay cells at zero skew, about 74% of the top's hold-buffer budget.
      - SRAM clock pins 0.4 to 0.6 ns ahead of their write registers. The read path keeps about 0.4 ns.
        The 8% bound holds at each level.
-     - Run top-signoff-12, flat timing: every SRAM clock 0.419 to 0.548 ns ahead of its registers at
-       the slow corner: pass. Hold cells 4.44% of the top's cell area and 0.99% of the tile's: pass.
+     - Run top-signoff-17, flat timing: every SRAM clock 0.453 to 0.557 ns ahead of its registers at
+       the slow corner, SRAM write hold +0.159 ns slow and +0.043 ns fast, read setup +1.360 ns slow:
+       pass. Hold cells 7.11% of the top's cell area and 0.99% of the tile's: pass.
        SRAM write hold and read setup are part of the flat hold and setup figures, whose worst paths
        lie elsewhere (see R6 and the README)
    * - R10
@@ -149,9 +149,8 @@ are named as in the runs table.
        about 0.09 ns at the slow corner and -0.03 ns at the fast corner.
      - The constraints give ``axi_clk`` a source latency of 0 to 0.5 ns, repaired at both ends, and
        the integration notes state the window.
-     - Sign-off timing in ``func`` with that latency in run top-signoff-12: setup +0.075 ns slow, hold
-       +0.055 ns slow: pass. Hold at the fast corner misses by 0.13 ps on one cell input, not a path
-       between the clocks: fail
+     - Sign-off timing in ``func`` with that latency in run top-signoff-17: setup +0.187 ns slow, hold
+       +0.159 ns slow and +0.042 ns fast: pass
    * - S1
      - wrong as stated
      - Port budgets counted from the clock at the port ignore the clock insertion. Every port register
@@ -165,10 +164,10 @@ are named as in the runs table.
        the period arises. What remains is the spread of the port registers around their mean, which
        sign-off holds within 2% of the period or 300 ps, and OCV on the insertion, which hold repair
        covers with a few delay cells where needed.
-     - Sign-off in run top-signoff-12: port registers within 0.393 ns of their mean at the slow corner
-       and 0.173 ns at the fast corner: pass. With the feeder strip clocked 0.2 ns ahead, 649 of the
-       1,536 cell inputs carry a hold cell, and hold cells take 4.44% of the top's cell area: pass.
-       One cell input misses hold by 0.13 ps at the fast corner: fail
+     - Sign-off in run top-signoff-17: port registers within 0.407 ns of their mean at the slow corner
+       and 0.193 ns at the fast corner, input hold +0.042 ns at the fast corner: pass. The clock trim
+       delays the feeder leaves, so 1,471 hold cells stand on the cell inputs, and hold cells take
+       7.11% of the top's cell area: pass
    * - S2
      - serious
      - A reset synchronizer that only delays the release lets the internal reset assert between
