@@ -230,6 +230,16 @@ produce the figure.
      - 0
      - --
      - --
+   * - top-signoff-17
+     - b2ba238 (clean checkout beside the locked limits)
+     - edinara_djt, ECO rounds on extracted wires until one changes nothing
+     - GDS; sign-off (tile PASS; top FAIL on the stale pending row of the setup miss, record open); every own check passes
+     - +0.187 (sign-off, slow)
+     - 0.000
+     - +0.042 (sign-off, fast)
+     - 0
+     - 0
+     - 476,908 (hold cells 7.11%)
 
 Records
 -------

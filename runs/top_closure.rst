@@ -724,3 +724,34 @@ timing across the hierarchy: setup +0.187 ns at the slow corner, hold
 insertion 3.643 ns, the tile clock pins within 0.058 ns, every abutment
 at least +0.344 ns of hold at the fast corner, SRAM leads 0.453 to
 0.557 ns.
+
+The tile was signed off, and every own check passed. The top's sign-off
+failed on its bookkeeping alone:
+
+::
+
+    SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    FAIL  slack        39 of 40 items passed, 98 s
+            fail pending/setup/*/slow_1p08V_125C: nothing fails under the pending row edinara_djt:slack:setup/*/slow_1p08V_125C: remove the row
+    OPEN  record       15 of 17 items passed, 0 s
+    SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: slack; open: record; not applicable: frozen, rebuilt
+
+Every slack item passed, setup at +0.187 ns among them. The failing
+item is the pending row of run top-signoff-14's setup miss, which
+sign-off rejects once the item passes. Record compared with run
+top-signoff-12's figures. The pending rows were removed and the figures
+recorded on the same build (``signoff run --record``), which passed every
+other check:
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS edinara_djt: 31 passed; not applicable: frozen, rebuilt, record
+
+``make views`` on the routed top then failed 30 read-backs of its timing
+models by 0.25 ns: the models were written from the flow's constraints,
+which since commit 7ce1d4a hold extra uncertainty at the tile clock pins.
+The views now leave those lines out. One read-back still fails, the fast
+model's latest falling-edge insertion of ``clk`` (0.828 ns against the
+block's 1.490 ns), because ``write_timing_model`` leaves out the 0.662 ns
+inside the tile that sets that figure.
