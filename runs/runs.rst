@@ -240,6 +240,16 @@ produce the figure.
      - 0
      - 0
      - 476,908 (hold cells 7.11%)
+   * - top-signoff-18
+     - 6ba864f (clean checkout beside the locked limits, every stage reused from run top-signoff-17 by content digest)
+     - edinara_djt and djt_tile, run top-signoff-17's layout with its figures recorded
+     - sign-off of both levels (SIGNOFF PASS djt_tile, SIGNOFF PASS edinara_djt) and every own check passes
+     - +0.187 (sign-off, slow)
+     - 0.000
+     - +0.042 (sign-off, fast)
+     - 0
+     - 0
+     - 476,908 (hold cells 7.11%)
 
 Records
 -------

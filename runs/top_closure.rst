@@ -755,3 +755,27 @@ The views now leave those lines out. One read-back still fails, the fast
 model's latest falling-edge insertion of ``clk`` (0.828 ns against the
 block's 1.490 ns), because ``write_timing_model`` leaves out the 0.662 ns
 inside the tile that sets that figure.
+
+Run top-signoff-18
+------------------
+
+Commit 6ba864f holds run top-signoff-17's recorded figures and an empty
+pending list, and differs from commit b2ba238 in no input of the flow.
+``make -j2 signoff THREADS=8`` ran in a clean clone of it, beside a copy
+of the locked limits, on a build folder that held run top-signoff-17's
+stages. Every stage was found current by content digest, the tile's
+timing views were written again and came out equal, and the run took 70
+minutes:
+
+::
+
+    SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt
+    flat_timing PASS
+    build/signoff/djt_tile/report.json: PASS
+    build/signoff/edinara_djt/report.json: PASS
+
+Every own check passed as well. ``signoff run --release`` on run
+top-signoff-17's build at commit 88b0fab gave ``SIGNOFF PASS
+edinara_djt: 32 passed``.

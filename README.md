@@ -13,89 +13,99 @@ SRAM strip (`edinara_djt`). Configuration is AXI4-Lite.
 
 ![routed top](doc/images/top_routed.png)
 
-*The routed top (run top-signoff-12, commit db07202): six tiles along the
+*The routed top (run top-signoff-17, commit b2ba238): six tiles along the
 south edge, two SRAM columns of back-to-back pairs with the read registers
 in the channels between them, the feeder strip along the north edge and the
 empty northeast keep-out. Drawn by `flow/top/pictures.tcl`.*
 
-The design is **not signed off**: `djt_tile` has `SIGNOFF PASS`, and
-`edinara_djt` misses setup by 0.021 ns on one endpoint in its latest run
-(top-signoff-14, resumed from its global route), where slew, capacitance,
-hold and clocks pass; see Latest run and Status.
+Both levels are signed off. Run top-signoff-18, `make -j2 signoff` in a
+clean clone of commit 6ba864f, gave `SIGNOFF PASS` for `djt_tile` and
+`edinara_djt`, and every own check passed. It reused every flow stage of
+run top-signoff-17 by content digest, so its figures are those of run
+top-signoff-17's layout (see Closing runs).
 
 ## Targets and results
 
-Figures come from run top-signoff-12: `make -j2 signoff` in a clean clone of
-commit db07202 placed beside a copy of the locked limits, so that the lock
-check compared them, with the tile's stages reused by content digest (their
-inputs are unchanged since commit 6dde651). It ran 96 minutes end to end and
-signed off the tile again (`SIGNOFF PASS djt_tile`). The top's figures were
-recorded by a second `signoff run --record` on the same build. Tile layout
-figures are those of run tile-signoff-e, which the tile's sign-off in run
-top-signoff-12 reproduced. Records are in `runs/`, the table of runs is
-`runs/runs.rst`.
+Figures come from run top-signoff-17: `make -j2 signoff THREADS=8` in a
+clean clone of commit b2ba238 placed beside a copy of the locked limits,
+so that the lock check compared them, with the tile's stages reused by
+content digest (their inputs are unchanged since commit 6dde651). Its flow
+took 98 minutes. The tile's figures are those of run tile-signoff-e, which
+the tile's sign-off in run top-signoff-17 reproduced. The top's figures
+were recorded by `signoff run --record` on the same build. Records are in
+`runs/`, the table of runs is `runs/runs.rst`.
 
-| target | specification | tile (SIGNOFF PASS) | top (run top-signoff-12) |
+| target | specification | tile (SIGNOFF PASS) | top (run top-signoff-17) |
 |---|---|---|---|
-| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup +0.075 ns (sign-off); +0.074 ns flat across the hierarchy |
+| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup +0.187 ns (sign-off and flat across the hierarchy) |
 | AXI clock | 60.12 MHz, synchronous | -- | met in sign-off |
-| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | +0.055 ns slow; -0.000134 ns fast on one endpoint (`cell_data[1518]`); flat +0.011 ns fast |
+| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | +0.159 ns slow, +0.042 ns fast (sign-off); +0.039 ns fast flat |
 | scan shift | 25 MHz | 8 chains flushed on the routed netlist | 16 chains flushed on the routed netlist |
 | throughput | a crossing every 3 cycles | 3.000 cycles per crossing (bench) | same run |
 | latency, slot 2 to sector flag | constant, at most 16 cycles | 13, constant (bench) | same run |
-| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | 0.527 ns slow, 0.279 ns fast |
-| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.65 ns |
-| tile clock pins | within 0.1 ns | -- | 0.043 ns slow |
-| SRAM clocks early | 0.4 to 0.6 ns | -- | 0.419 to 0.548 ns, all eight |
-| abutment hold (five abutments) | met | -- | at least +0.358 ns (fast, flat) |
-| port registers near the mean | 0.5 ns with macros | 0.183 ns | 0.393 ns slow, 0.173 ns fast |
-| clock pin slew, typical | 150 ps | met | 44.8 ps |
-| slew, capacitance | Liberty's limits | met | 170 slew and 163 capacitance misses at the slow corner, on SRAM address and data inputs and repair buffers (none in the latest run) |
-| hold buffers | under 8% of cell area | 0.99% | 4.44% (1,180 cells) |
+| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | 0.552 ns slow, 0.296 ns fast |
+| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.64 ns |
+| tile clock pins | within 0.1 ns | -- | 0.058 ns slow, 0.047 ns fast |
+| SRAM clocks early | 0.4 to 0.6 ns | -- | 0.453 to 0.557 ns, all eight |
+| abutment hold (five abutments) | met | -- | at least +0.344 ns (fast, flat) |
+| port registers near the mean | 0.5 ns with macros | 0.183 ns | 0.407 ns slow, 0.193 ns fast |
+| clock pin slew, typical | 150 ps | met | 45.2 ps |
+| slew, capacitance, fanout | Liberty's limits | met | met at every corner (worst slew 0.396 of 0.595 ns on an SRAM data input, worst load 297 of 300 fF) |
+| hold buffers | under 8% of cell area | 0.99% | 7.11% (2,012 cells) |
 | tile utilization | 59% | 57.6% | -- |
 | channels between tiles | at most 15 um | -- | 10.08 um |
 | tile pins | east pin on the west pin's layer and track | 176 of 176 pairs | -- |
 | input bus past the SRAM strip | no overflow | -- | 0 on every layer |
-| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.17% on VDD, 0.15% on VSS, fed over the TopMetal2 straps |
+| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.20% on VDD, 0.16% on VSS, fed over the TopMetal2 straps |
 | DRC, LVS, antennas | clean | clean, clean, clean | clean, clean, clean (the SRAMs and tiles are checked as black boxes, the tiles in their own run; the tiles' inputs are protected by diodes that sign-off does not see) |
-| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 22,298 placed, with 2,412 tile-edge antenna diodes and 1,180 hold cells |
-| power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 231.4 mW in all, 24.5 mW clock, 25.3 mW sequential, 10.5 mW combinational, 171.1 mW in the SRAMs and tiles; slow: 219.5 mW in all, 19.6 mW clock, 169.3 mW in the SRAMs and tiles (`make power-slow`) |
+| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 23,734 placed, with 2,012 hold cells |
+| power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 233.3 mW in all, 24.4 mW clock, 25.3 mW sequential, 12.4 mW combinational, 171.1 mW in the SRAMs and tiles; slow (run top-signoff-12, `make power-slow`): 219.5 mW |
 | function | bit-exact with the model | 12 bench runs pass | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20; the three survivors proved equivalent (`make formal`) |
 
-Flat timing figures in the table come from `tests/timing/run.sh` run again
-on run top-signoff-12's layout after it was changed to read the platform's
-Liberty, which the flow and sign-off read (revision 0.1.3). In run
-top-signoff-12 itself it had read the kit's revision 0.1.4 and failed
-(setup -0.100 ns, hold -0.044 ns; see `runs/top_closure.rst`).
+Flat timing figures come from `tests/timing/run.sh` in run
+top-signoff-17, which reads the platform's Liberty (revision 0.1.3) as the
+flow and sign-off do.
 
 The SRAM power rests on the kit's SRAM Liberty models, and each tile counts
 with the power of its own sign-off run at the typical corner, so the macro
 share is an estimate.
 
-## Latest run
+## Closing runs
 
-Run top-signoff-14 at commit 1f1f3f7 (`make -j2 signoff` in a clean clone)
-stopped after its ECO on nets that the ECO had left without a global
-route. Commit e2c6b51 mended that, and the run was resumed in the same
-checkout from its global route, so that it is no clean run. The tile was
-signed off again. Sign-off's slack, clocks and electrical checks and the
-own checks were run on the resumed run's layout, and its full sign-off
-gave 29 passed checks, failing slack, record and a stale pending row.
+Run top-signoff-17 built every level from a clean clone of commit
+b2ba238 beside a copy of the locked limits, with the tile's stages reused
+by content digest. The ECO repaired five rounds on the extracted wires
+and stopped at a sixth that changed nothing (`runs/top_closure.rst`). The
+tile was signed off and every own check passed, but the top's sign-off
+failed on its bookkeeping:
 
-| figure | run top-signoff-12 | run top-signoff-14, resumed |
-|---|---|---|
-| setup, slow (sign-off) | +0.075 ns | -0.021 ns on one endpoint (`u_readout.beat[1]` to `ro_data[8]`): open |
-| hold, fast (sign-off) | -0.000134 ns | +0.037 ns |
-| slew and capacitance misses, slow | 170 and 163 | 0 and 0 |
-| clocks (port registers, clock slew, SRAM leads) | pass | pass |
-| flat setup slow, hold fast | +0.074 ns, +0.011 ns | -0.021 ns, +0.039 ns |
-| flat skew slow / fast, tile pins | 0.527 / 0.279 ns, 0.043 ns | 0.552 / 0.296 ns, 0.058 ns |
-| hold cells | 1,180 (4.44%) | 1,998 (7.07%) |
-| own checks | all pass | all pass but flat timing (the setup path above) |
+```
+SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
+SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: slack; open: record; not applicable: frozen, rebuilt
+```
 
-The ECO's third timing round repaired setup to a margin of 0 ns, and
-routing its cells took 0.036 ns from that path. The ECO now keeps 0.04 ns
-of setup margin; that change has not been run yet.
+Every slack item passed (setup +0.187 ns). Slack failed on the pending
+row of the previous run's setup miss, which sign-off rejects once the item
+passes, and record compared with run top-signoff-12's figures. The top's
+figures were then recorded on the same build (`signoff run --record`,
+`SIGNOFF PASS edinara_djt: 31 passed` with record not compared), and
+commit 6ba864f holds them with the pending list emptied.
+
+Run top-signoff-18 ran `make -j2 signoff THREADS=8` in a clean clone of
+commit 6ba864f beside a copy of the locked limits, on a build folder that
+held run top-signoff-17's stages. No input of the flow differs between
+the two commits, so every stage was found current by content digest (the
+tile's timing views were written again and came out equal), and the run
+signed off both levels and ran every own check on that layout in 70
+minutes:
+
+```
+SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
+SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt
+xcheck, tile_units, scan_tile, scan_top, floorplan_tile, floorplan_top, hold_buffers_tile,
+hold_buffers_top, topmetal2_spacing, launch_resets, flat_timing: PASS
+```
+
 
 ## Status
 
@@ -107,38 +117,32 @@ ending two to four core cycles apart and a frame in every cycle during
 Level-1 traffic; equivalence proofs of the three surviving mutants; the tile
 unit-count test; the four-state check after reset; the tile with
 `SIGNOFF PASS`, its scan simulation and its timing views, committed in
-`views/` and held equal to the rebuilt ones by signoff's `rebuilt` check
-(added after run top-signoff-12 and run alone on its build: 8 of 8 pass); the top through
-its own clock subtrees, global route without overflow, detailed route, an
-ECO on the routed database (clock trim routed on its own, SRAM input and
-driver buffers, up to three timing rounds and a last slew round), and GDS;
-the hand-off views, each read back (`make views`, run top-signoff-12); in
-run top-signoff-12, every check of the top's sign-off but slack, electrical
-and record (clocks, DRC, LVS, routing, antennas, IR, equivalence, RTL match,
-gate-level bench, crossings, sdc, faults and mutants pass); in run
-top-signoff-14, resumed, hold, slew, capacitance and clocks, the hold-cell
-share (7.07%), scan, floorplan, TopMetal2 and launch-register checks; flat
-timing's hold, skew, insertion, tile pins and abutments.
+`views/` and held equal to the rebuilt ones by signoff's `rebuilt` check;
+the top through its own clock subtrees, global route without overflow,
+detailed route, an ECO on the routed database (clock trim routed on its
+own, SRAM input and driver buffers, timing rounds on the extracted wires
+until one changes nothing) and GDS; the top with `SIGNOFF PASS` (run
+top-signoff-18) and its figures recorded in `runs/signoff.csv`; the
+release bars (`signoff run --release`) on run top-signoff-17's build at
+commit 88b0fab, `SIGNOFF PASS edinara_djt: 32 passed`, and on the tile in
+run top-signoff-12's build; every own check in runs top-signoff-17 and 18.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Setup misses by 0.021 ns at the slow corner on one endpoint in run
-  top-signoff-14, resumed (`u_readout.beat[1]` to `u_readout.ro_data[8]`),
-  in sign-off and in flat timing. The ECO now keeps 0.04 ns of setup
-  margin, which has not been run.
-- The top has not had a clean `make signoff` since run top-signoff-12:
-  run top-signoff-13 stopped in its ECO and run top-signoff-14 on unrouted
-  nets. The resumed run's full sign-off ended with 29 checks passed (DRC,
-  LVS, IR, routing, antennas, clocks among them) and failed slack (the
-  setup miss), electrical (only its stale pending row, since removed) and
-  record.
-- `runs/signoff.csv` holds run top-signoff-12's figures; the resumed run's
-  cell area (476,670 um2 against 448,650) and excepted endpoints (7,564
-  against 7,580) lie outside the record check's 2%, so record fails until
-  a passing run is recorded.
-- `signoff run --release` was run on the tile in run top-signoff-12's build
-  and passed; it was not run on the top. Release 1.0 goes out from run
-  top-signoff-12's routed database with the top not signed off.
+- `make views` fails one read-back on run top-signoff-17's layout. The
+  fast timing model gives the latest falling-edge insertion of `clk` as
+  0.828 ns against the block's 1.490 ns, because `write_timing_model`
+  leaves out the 0.662 ns inside the tile whose pin sets that figure. The
+  other views pass their read-backs (integration notes, Hand-off views).
+- The clock insertion, port budget and scan chain tables of the
+  integration notes still give run top-signoff-12's figures.
+- The ECO does more than mend the last misses. The clock trim delays the
+  feeder leaves and with them the port budgets' reference register, so
+  829 of the ECO's hold cells go on the cell inputs (1,471 there in all).
+  The hold-cell share is 7.11% against the 8% bound, and the ECO takes
+  about 54 minutes.
+- The slow-corner power (`make power-slow`) was last run on run
+  top-signoff-12.
 
 RTL freeze: the RTL is frozen at commit a77cdc0 (2026-12-25). It last
 changed in commit 5779470, and no RTL change has been made since.
