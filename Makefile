@@ -5,7 +5,9 @@ ROOT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 STAGE = scripts/stage.sh
-THREADS ?= 4
+# Runs repeat exactly only at one thread count: a tile routed on four
+# threads differs from one routed on eight, and so does every top built on it.
+THREADS := 8
 
 TILE_CONFIG = $(ROOT)/flow/tile/config.mk
 TOP_CONFIG = $(ROOT)/flow/top/config.mk
@@ -143,14 +145,16 @@ clean:
 	rm -rf build/*
 
 # hand-off views of the routed top, each read back by its consumer before
-# the target passes. TOP_RESULTS and VIEWS_TILES may name another build.
+# the target passes. TOP_RESULTS, VIEWS_TILES and VIEWS_TILE_RESULTS may
+# name another build.
 VIEWS_DIR ?= $(ROOT)/build/views
 VIEWS_TILES ?= $(ROOT)/build/flow/tile_views
+VIEWS_TILE_RESULTS ?= $(TILE_RESULTS)
 
 .PHONY: views doc-pins power-slow
 
 views:
-	scripts/views.sh $(TOP_RESULTS) $(VIEWS_TILES) $(VIEWS_DIR)
+	scripts/views.sh $(TOP_RESULTS) $(VIEWS_TILES) $(VIEWS_TILE_RESULTS) $(VIEWS_DIR)
 
 # pin and supply tables of the integration notes, from the routed top of
 # the run named by RUN

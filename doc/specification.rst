@@ -589,7 +589,8 @@ between globally routed and estimated wires added. After detailed routing, a clo
 extracted database delays the leaves that feed registers more than 0.55 ns before the latest
 register, delays the tile trunk as a whole when the tiles' earliest register falls before that
 point, and delays the SRAM clock pins that lead their registers by more than 0.56 ns. Only the nets
-of the trimmed leaves are routed again, and the trim is extracted before any other repair. A delay
+of the trimmed leaves are routed again, and the trim is extracted before any other repair. Each
+repair round trims again before its repairs, for the leaves that routing has moved. A delay
 cell that legalization placed far from its leaf, so that the leaf's registers come out later than
 the latest register before the trim, is then swapped for a buffer.
 
@@ -661,13 +662,18 @@ Skew budget
 -----------
 
 The 0.6 ns skew target covers every flip-flop of the block, measured flat. The tiles' registers see
-the clock at the tile pin plus the tile's own insertion, whose spread the tile's timing views give as
-1.137 to 1.422 ns at the slow corner and 0.521 to 0.663 ns at the fast corner. Flat timing of the
-routed block read the latest tile register 0.11 ns later than the view at the slow corner (run
-top-signoff-8, timed with the kit's Liberty revision 0.1.4). With the platform's revision 0.1.3,
-which the flow and sign-off read, flat timing of run top-signoff-12 read a skew of 0.527 ns against
-the clock trim's 0.533 ns, which counts that 0.11 ns. With the tile pins within 0.1 ns of each other, the tiles' registers spanned 0.36 ns
-at the slow corner and 0.19 ns at the fast corner in that run.
+the clock at the tile pin plus the tile's own insertion. The tile's timing views give that insertion
+from an ideal edge at the pin, 1.137 to 1.422 ns at the slow corner and 0.521 to 0.663 ns at the fast
+corner, and flat timing of the routed block read the latest tile register up to 0.11 ns later, since
+the real edge at the pin is slow (0.18 to 0.26 ns at the slow corner). The clock trim therefore takes
+the tile's insertion from a table written with the tile's views. Its own routed netlist and
+extraction, under the block's OCV, give the earliest and latest register, each taken midway between
+its early and late clock as flat timing takes it, for slews of 0.02 to 0.6 ns at the pin. The trim
+interpolates that table at each tile pin's slew. On run top-signoff-17's routed block it put the
+tiles' registers at 3.076 to 3.395 ns at the slow corner and 1.374 to 1.546 ns at the fast corner,
+against 3.073 to 3.394 ns and 1.374 to 1.548 ns from flat timing, and the block's skew at 0.552 and
+0.294 ns against flat timing's 0.552 and 0.296 ns. With the tile pins within 0.1 ns of each other,
+the tiles' registers spanned 0.32 ns at the slow corner and 0.17 ns at the fast corner in that run.
 
 .. list-table::
    :header-rows: 1
@@ -676,12 +682,12 @@ at the slow corner and 0.19 ns at the fast corner in that run.
    * - part
      - slow (ns)
      - fast (ns)
-   * - tile registers, pins included (run top-signoff-8)
-     - 0.36
-     - 0.19
+   * - tile registers, pins included (run top-signoff-17)
+     - 0.32
+     - 0.17
    * - top registers outside the tiles' span, both sides together
-     - 0.19
-     - 0.36
+     - 0.23
+     - 0.38
    * - guard kept by the clock trim
      - 0.05
      - 0.05
@@ -689,13 +695,17 @@ at the slow corner and 0.19 ns at the fast corner in that run.
      - 0.60
      - 0.60
 
-The top registers must therefore lie within 0.6 ns of the latest tile register and of the earliest,
-that is in a window 0.84 ns wide at the slow corner that contains the tiles' span. The clock trim on
-the routed database counts the window back from the latest top register, with a guard of 0.05 ns
-(0.55 ns in all). It delays every leaf that feeds a register earlier than that, and delays the tile
-trunk as a whole when the tiles' earliest register falls before it, so that adjacent tile pins stay
-together. The SRAM clock pins are not flip-flops and lie outside this sum. Their lead of 0.4 to 0.6 ns
-is set against the mean of their own registers after the leaves have been trimmed.
+The top registers must therefore lie within 0.6 ns of the latest tile register and of the earliest.
+The clock trim on the routed database counts its window back from the latest register, top or tile,
+with a guard of 0.05 ns (0.55 ns in all). It delays every leaf that feeds a register earlier than
+that, and delays the tile trunk as a whole when the tiles' earliest register falls before it, so that
+adjacent tile pins stay together. The guard covers two things. The trim's figures differed from flat
+timing's by at most 0.003 ns in run top-signoff-17. Routing the repairs moves some leaves after the
+trim, and the latest tile register moved 0.014 ns later over that run's rounds. A leaf that routing
+makes earlier is caught, because the trim runs again at the start of every repair round, so the
+ECO ends only when no leaf lies outside the window. The SRAM clock pins are not flip-flops and lie
+outside this sum. Their lead of 0.4 to 0.6 ns is set against the mean of their own registers after
+the leaves have been trimmed.
 
 The feeder strip is clocked 0.2 ns ahead of the other top registers at the slow corner (about
 0.09 ns at the fast corner), so that the hold delay on the ``cell_data`` inputs, whose minimum input

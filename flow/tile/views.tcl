@@ -49,3 +49,36 @@ if {[regexp {^(5_2|5_3|6)_} $stage]} {
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+# Clock arrival inside the tile by the slew at its clock pin, for the top's
+# clock trim. The model gives the tree's paths from an ideal edge at the
+# pin, which came 0.11 ns early against flat timing at the top's slow
+# corner. Each register counts midway between its early and its late
+# arrival under the block's OCV, as flat timing counts it.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_propagated_clock [all_clocks]
+set registers [all_registers -clock clk -clock_pins -edge_triggered]
+set writer [open $views/$::env(DESIGN_NAME)_clock_$corner.tsv w]
+puts $writer "slew\tearliest\tlatest\tregisters"
+foreach slew {0.02 0.05 0.1 0.15 0.2 0.3 0.4 0.6} {
+  set_input_transition $slew [get_ports clk]
+  sta::worst_slack -max
+  set times {}
+  foreach pin $registers {
+    set found {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend found [expr {[[$paths next] arrival] * 1e9}]
+      }
+      $paths finish
+    }
+    if {![llength $found]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend times [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]
+  }
+  puts $writer [format "%.3f\t%.4f\t%.4f\t%d" $slew [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+close $writer

@@ -7,14 +7,10 @@ set ::srams $srams
 # block's skew budget, counted back from the latest, get delay cells
 # ahead of them, as does the tile trunk, and srams too far ahead of their
 # registers get one ahead of their clock pin. Late leaves can't be mended
-# here and are only reported.
+# here and are only reported. The window keeps 0.05 ns of the 0.6 ns
+# skew target for routing after the last trim.
 set ::trim_skew 0.55
 set ::trim_lead {0.42 0.56}
-
-# The tile's view gives its registers' clock paths from its pin. Flat
-# timing read the latest of them 0.11 ns later at the slow corner (run
-# top-signoff-8), which is added here.
-set ::trim_view_late {slow 0.11 fast 0.0}
 
 proc trim_arrival {pin scene} {
   set times {}
@@ -34,16 +30,44 @@ proc trim_arrival {pin scene} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-proc trim_view_paths {scene} {
+# The tile's clock arrival at its earliest and latest registers, counted
+# from its clock pin, is tabled by the slew at the pin with the tile's own
+# netlist and extraction when its views are written.
+proc trim_tile_table {scene} {
   set view [lsearch -inline [set ::env([string toupper $scene]_LIB_FILES)] */djt_tile_$scene.lib]
-  set reader [open $view]
-  set text [read $reader]
+  set file [file join [file dirname $view] djt_tile_clock_$scene.tsv]
+  set reader [open $file]
+  set rows {}
+  foreach line [lrange [split [string trim [read $reader]] \n] 1 end] {
+    lassign [split $line \t] slew earliest latest
+    lappend rows [list $slew $earliest $latest]
+  }
   close $reader
-  set start [string first {pin("clk")} $text]
-  set text [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> shortest
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> longest
-  return [list $shortest [expr {$longest + [dict get $::trim_view_late $scene]}]]
+  if {[llength $rows] < 2} {
+    error "no clock table in $file"
+  }
+  return $rows
+}
+
+# earliest and latest register of a tile whose pin sees the given slew,
+# interpolated between the table's rows
+proc trim_tile_inside {scene slew} {
+  set rows [trim_tile_table $scene]
+  if {$slew < [lindex $rows 0 0] || $slew > [lindex $rows end 0]} {
+    error "slew $slew ns at a tile clock pin is outside the table"
+  }
+  foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+    if {$slew <= [lindex $high 0]} {
+      set part [expr {($slew - [lindex $low 0]) / ([lindex $high 0] - [lindex $low 0])}]
+      return [list [expr {[lindex $low 1] + $part * ([lindex $high 1] - [lindex $low 1])}] \
+        [expr {[lindex $low 2] + $part * ([lindex $high 2] - [lindex $low 2])}]]
+    }
+  }
+}
+
+proc trim_slew {pin scene} {
+  set vertex [lindex [$pin vertices] 0]
+  return [$vertex slew_scenes_string rise [list [sta::find_scene $scene]] max 0 4]
 }
 
 proc trim_registers {} {
@@ -81,12 +105,20 @@ proc trim_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# earliest and latest tile register at a scene, from the pins and the view
+# earliest and latest tile register at a scene, from the pins and the table
 proc trim_tile_range {scene} {
   set pins [lmap tile $::tiles {get_pins "[$tile getName]/clk"}]
-  set times [lmap pin $pins {trim_arrival $pin $scene}]
-  lassign [trim_view_paths $scene] shortest longest
-  return [list [expr {[tcl::mathfunc::min {*}$times] + $shortest}] [expr {[tcl::mathfunc::max {*}$times] + $longest}] \
+  set low {}
+  set high {}
+  set times {}
+  foreach pin $pins {
+    set time [trim_arrival $pin $scene]
+    lassign [trim_tile_inside $scene [trim_slew $pin $scene]] earliest latest
+    lappend times $time
+    lappend low [expr {$time + $earliest}]
+    lappend high [expr {$time + $latest}]
+  }
+  return [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high] \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 

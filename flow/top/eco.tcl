@@ -237,6 +237,13 @@ proc eco_repair {label {timing 1}} {
   # -0.192 ns).
   report_slack "before the $label round"
 
+  # Routing a round's cells moves some leaves of the tree (the earliest
+  # register came 0.025 ns earlier over run top-signoff-17's rounds), so
+  # every round trims the clock again before its repairs.
+  if {$timing} {
+    trim_clocks
+  }
+
   sram_pin_buffers
 
   # Slew and capacitance on the routed wires. The long nets from the
@@ -282,7 +289,7 @@ report_clocks trimmed
 # cells took setup from -0.021 to -0.706 ns and the third round left
 # -0.192 ns, while a fourth round, timed from the extraction, resized two
 # cells and routed them at +0.168 ns against +0.162 ns estimated.
-set rounds {first second third fourth fifth sixth}
+set rounds {first second third fourth fifth sixth seventh eighth}
 set changed 0
 foreach round $rounds {
   set changed [eco_repair $round]
@@ -293,7 +300,7 @@ foreach round $rounds {
   report_slack "after the $round round"
 }
 
-# Cells of a sixth round drive wires that no round has judged yet (a
+# Cells of an eighth round drive wires that no round has judged yet (a
 # trial left a hold cell at 3.8 ns of slew on a tile input), so a last
 # round then mends slew and capacitance only.
 if {$changed} {
