@@ -19,8 +19,9 @@ Hand-off views
 
 ``make views`` writes the views from the routed database of the top into ``build/views/``. Each view
 is read back by its consumer before the target passes, and a read-back that fails stops the target.
-``TOP_RESULTS`` and ``VIEWS_TILES`` name the routed top and the tile views to use, and ``VIEWS_DIR``
-the folder to write, so that the views of another build can be made.
+``TOP_RESULTS``, ``VIEWS_TILES`` and ``VIEWS_TILE_RESULTS`` name the routed top, the tile views and
+the routed tile to use, and ``VIEWS_DIR`` the folder to write, so that the views of another build can
+be made.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +34,11 @@ the folder to write, so that the views of another build can be made.
      - the layout, tiles and SRAMs included, as the flow wrote it
      - KLayout: one top cell ``edinara_djt``, its box equal to the die, tile and SRAM cells present
    * - ``edinara_djt.lef``
-     - abstract with every layer obstructed over the block
+     - abstract with every layer obstructed over the block, and antenna figures on every signal pin
      - OpenROAD with the kit's technology and cell LEFs and the SRAM and tile LEFs: size, the layer
        and shape of every pin equal to the routed database, every signal pin on one die edge, supply
-       pins on TopMetal2, the keep-out obstructed on Metal1 to TopMetal2
+       pins on TopMetal2, the keep-out obstructed on Metal1 to TopMetal2, the antenna figures of
+       every pin equal to their table
    * - ``edinara_djt.v``
      - netlist without supply pins and without the cells that have no signal pins (fill, decap);
        the antenna diodes stay, since the parasitics load them
@@ -46,10 +48,10 @@ the folder to write, so that the views of another build can be made.
      - every supply pin of every cell on ``VDD`` or ``VSS``, checked against the LEF masters;
        Yosys elaborates it against blackbox models of the LEF masters with the routed cell count
    * - ``edinara_djt_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models, one corner written per session
-     - OpenSTA: the model timed in a host netlist against the routed block with its netlist and
-       parasitics at the same corner. The setup and hold slack of every port and the clock
-       insertion must agree within 10 ps.
+     - timing models of the flat block, one corner written per session
+     - OpenSTA: the model timed in a host netlist against the flat routed block, the top's and the
+       tile's netlists with their parasitics, at the same corner. The setup and hold slack of every
+       port and the clock insertion must agree within 10 ps.
    * - ``edinara_djt_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics from the kit's OpenRCX rules, wire capacitance scaled by 1.12 at slow and by 0.88 at
        fast
@@ -60,31 +62,41 @@ the folder to write, so that the views of another build can be made.
      - OpenROAD on the linked netlist: clock periods, the case analysis of ``test_mode`` and
        ``scan_en``, and no warning
 
-The timing models are written with ``write_timing_model`` from the flow's constraints, in which
-``scan_en`` is left free, so each port's arcs cover both modes. The port constraints, derates, source
-latency, the port drivers and the flow's extra uncertainty at the tile clock pins are left out. The arcs count from the block's clock pins and so contain
-the clock insertion. Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``,
-which are the earliest and latest arrival over every register and macro clock pin (the tiles' own
-insertion included), not the mean that the chip balances to. The models give ``VDD`` and ``VSS`` as
-plain input pins without timing, as the tile's models do.
+The timing models are written with ``write_timing_model`` from the flat block: the top's routed
+netlist with its parasitics and each tile's routed netlist with the tile's own extraction, at one
+corner a session. Their constraints are the flow's, in which ``scan_en`` is left free, so each port's
+arcs cover both modes. The port constraints, derates, source latency, the port drivers and the flow's
+extra uncertainty at the tile clock pins are left out. The arcs count from the block's clock pins and
+so contain the clock insertion. Each clock pin carries ``min_clock_tree_path`` and
+``max_clock_tree_path``, which are the earliest and latest arrival over every register and macro
+clock pin, the tiles' registers included, not the mean that the chip balances to. The models give
+``VDD`` and ``VSS`` as plain input pins without timing, as the tile's models do. Written on the
+tiles' timing views instead, the fast model gave the latest falling edge of ``clk`` as 0.828 ns
+against the block's 1.490 ns, because ``write_timing_model`` left out the 0.662 ns inside the tile
+whose pin set that figure (run top-signoff-17).
 
-In run top-signoff-17 the fast model's ``max_clock_tree_path`` of ``clk`` on the falling edge is
-0.828 ns, against 1.490 ns in the block, and ``make views`` fails on that figure. The block's latest
-falling edge is at a tile, 0.828 ns to the tile's clock pin and 0.662 ns inside it, and
-``write_timing_model`` leaves the tile's own latency out. Every other figure of the three models agrees
-within 10 ps. A chip that reads the falling edge's latest insertion from the fast model must add
-0.662 ns to it.
-
-The resets are constrained in the block by ``set_max_delay -ignore_clock_latency`` of 16 ns. The
-models carry setup arcs for them that count the clock latency, because a timing model holds no such
-exception, so a chip that times the resets through the models gets a setup check against the clock in
-place of the block's bound.
+The resets are bounded in the block by ``set_max_delay -ignore_clock_latency`` of 16 ns from the pin
+to the synchronizers, and by no hold check. A timing model can't hold that exception. The models
+therefore give ``rst_n`` and ``axi_rst_n`` a setup arc to the rising edge of their clock, counted
+from the clock pin through the insertion to the synchronizers' first stage, and no hold arc. That arc
+is a recovery check against one clock edge, which a reset that the block synchronizes does not need.
+The chip must not time the resets through it: it sets a false path to both reset pins of the block
+and keeps only the rule in Resets, a low time of at least four ``axi_clk`` periods. The 16 ns inside the block is met in sign-off and asks nothing of the chip. With
+``test_mode`` high the resets are held steady, so no mode needs their arcs.
 
 Output arcs hold the late clock-to-output delay only. The hold figures that the chip derives from
 them agreed within 4.3 ps with the routed block's earliest paths at every corner (run top-signoff-12).
 
-The abstract has no antenna figures, so the chip's antenna check does not see the gates behind the
-block's inputs.
+Every signal pin of the abstract carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` in um2, without a
+layer, so that the chip's antenna check sees the gates and the diffusion behind the block's pins. Each
+figure is the sum, over every cell pin on the port's net in the routed top, of that pin's figure in
+the kit's LEF: gate area from cell inputs, diffusion area from driving outputs and antenna diodes.
+Where the net enters a tile pin, the cells on that pin's net in the tile's own routed database are
+added. ``flow/top/views_antenna.tcl`` computes the figures and writes them into the abstract with a
+table beside it (``work/antenna.tsv``). The read-back reads the abstract in a fresh OpenROAD
+session and compares every pin's figures with the table, and it must first fail on a copy of the
+abstract with one pin's gate area removed. The figures count a gate on every layer, including a gate
+that the block reaches only through a higher metal, and no partial metal areas are given.
 
 Pins
 ====

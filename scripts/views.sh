@@ -1,13 +1,14 @@
 #!/bin/sh
-# usage: views.sh TOP_RESULTS TILE_VIEWS OUTDIR
+# usage: views.sh TOP_RESULTS TILE_VIEWS TILE_RESULTS OUTDIR
 set -u
 
-[ $# -eq 3 ] || { echo "usage: views.sh TOP_RESULTS TILE_VIEWS OUTDIR"; exit 2; }
+[ $# -eq 4 ] || { echo "usage: views.sh TOP_RESULTS TILE_VIEWS TILE_RESULTS OUTDIR"; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow=$root/flow/top
 results=$1
 tiles=$2
-out=$3
+tile_results=$3
+out=$4
 work=$out/work
 logs=$out/logs
 summary=$out/summary.txt
@@ -20,6 +21,7 @@ mkdir -p "$work" "$logs"
 echo "hand-off views of $design, written by scripts/views.sh" > "$summary"
 echo "routed block $results" >> "$summary"
 echo "tile views $tiles" >> "$summary"
+echo "routed tile $tile_results" >> "$summary"
 
 stop() {
   echo "VIEWS FAIL $*" | tee -a "$summary"
@@ -36,27 +38,31 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 helper=/opt/signoff/sdc.tcl
 for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.sdc" "$rules" "$helper" \
+    "$tile_results/6_final.odb" "$root/tests/timing/extract.tcl" \
     "$tiles/djt_tile.lef" "$tiles/djt_tile_slow.lib" "$tiles/djt_tile_typ.lib" "$tiles/djt_tile_fast.lib" \
     "$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef" "$platform/lef/$sram.lef" \
     "$flow/func.sdc" "$flow/shift.sdc"; do
   [ -f "$file" ] || stop "no file $file"
 done
 
-# libraries by corner
+# libraries by corner, with the tile's timing view and without it for the
+# flat block
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library
 # counted in pF. The flow reads copies with 0.064, and so do the views.
 libraries() {
-  corner=$1
-  cells=$2
-  macro=$3
+  cells=$1
+  macro=$2
   sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \
     "$platform/lib/${sram}_$macro.lib" > "$work/${sram}_$macro.lib" || return 1
-  echo "$platform/lib/sg13g2_stdcell_$cells.lib $work/${sram}_$macro.lib $tiles/djt_tile_$corner.lib"
+  echo "$platform/lib/sg13g2_stdcell_$cells.lib $work/${sram}_$macro.lib"
 }
-VIEW_LIBS_SLOW=$(libraries slow slow_1p08V_125C slow_1p08V_125C) || stop "no SRAM view at slow"
-VIEW_LIBS_TYP=$(libraries typ typ_1p20V_25C typ_1p20V_25C) || stop "no SRAM view at typ"
-VIEW_LIBS_FAST=$(libraries fast fast_1p32V_m40C fast_1p32V_m55C) || stop "no SRAM view at fast"
-export VIEW_LIBS_SLOW VIEW_LIBS_TYP VIEW_LIBS_FAST
+VIEW_FLAT_LIBS_SLOW=$(libraries slow_1p08V_125C slow_1p08V_125C) || stop "no SRAM view at slow"
+VIEW_FLAT_LIBS_TYP=$(libraries typ_1p20V_25C typ_1p20V_25C) || stop "no SRAM view at typ"
+VIEW_FLAT_LIBS_FAST=$(libraries fast_1p32V_m40C fast_1p32V_m55C) || stop "no SRAM view at fast"
+VIEW_LIBS_SLOW="$VIEW_FLAT_LIBS_SLOW $tiles/djt_tile_slow.lib"
+VIEW_LIBS_TYP="$VIEW_FLAT_LIBS_TYP $tiles/djt_tile_typ.lib"
+VIEW_LIBS_FAST="$VIEW_FLAT_LIBS_FAST $tiles/djt_tile_fast.lib"
+export VIEW_LIBS_SLOW VIEW_LIBS_TYP VIEW_LIBS_FAST VIEW_FLAT_LIBS_SLOW VIEW_FLAT_LIBS_TYP VIEW_FLAT_LIBS_FAST
 export VIEW_DIR=$out VIEW_ODB=$results/6_final.odb VIEW_RCX_RULES=$rules VIEW_SDC_HELPER=$helper
 export VIEW_TECH_LEF=$platform/lef/sg13g2_tech.lef
 export VIEW_CELL_LEFS="$platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef $tiles/djt_tile.lef"
@@ -84,17 +90,33 @@ wait_all() {
   return $status
 }
 
-# layout, abstract, netlists and nominal parasitics
+# layout, abstract, netlists and nominal parasitics of both levels
 cp "$results/6_final.gds" "$out/$design.gds" || stop "the GDS was not copied"
-session abstract "VIEWS abstract done" openroad -no_init -no_splash -threads 1 -exit "$flow/views_abstract.tcl"
+mkdir -p "$work/tile"
+( session abstract "VIEWS abstract done" openroad -no_init -no_splash -threads 1 -exit "$flow/views_abstract.tcl" ) &
+jobs=$!
+( export TIMING_ODB=$tile_results/6_final.odb TIMING_OUT=$work/tile TIMING_RCX_RULES=$rules
+  session tile "EXTRACTED djt_tile" openroad -no_init -no_splash -threads 1 -exit "$root/tests/timing/extract.tcl" ) &
+jobs="$jobs $!"
+wait_all "$jobs" || stop "a netlist or its parasitics were not written (see $logs)"
+
+# antenna figures on the abstract's pins, from the routed top and tile
+mv "$out/$design.lef" "$work/${design}_plain.lef" || stop "no abstract to add antenna figures to"
+( export VIEW_TILE_ODB=$tile_results/6_final.odb VIEW_LEF_IN=$work/${design}_plain.lef \
+    VIEW_LEF_OUT=$out/$design.lef VIEW_ANTENNA_TABLE=$work/antenna.tsv
+  session antenna "VIEWS antenna done" openroad -no_init -no_splash -threads 1 -exit "$flow/views_antenna.tcl" ) || exit 1
 
 # wire capacitance by corner, as sign-off scales it
-[ "$(grep -c '^\*C_UNIT 1 PF$' "$work/$design.spef")" -eq 1 ] || stop "$design.spef has no capacitance unit of 1 PF"
 for pair in slow:1.12 typ:1 fast:0.88; do
   corner=${pair%:*}
   scale=${pair#*:}
-  sed "s/^\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" "$work/$design.spef" > "$out/${design}_$corner.spef"
-  grep -q "^\*C_UNIT $scale PF\$" "$out/${design}_$corner.spef" || stop "$design.spef was not scaled to $corner"
+  for level in "$work/$design:$out/${design}_$corner" "$work/tile/djt_tile:$work/tile/djt_tile_$corner"; do
+    nominal=${level%%:*}.spef
+    scaled=${level#*:}.spef
+    [ "$(grep -c '^\*C_UNIT 1 PF$' "$nominal")" -eq 1 ] || stop "$nominal has no capacitance unit of 1 PF"
+    sed "s/^\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" "$nominal" > "$scaled"
+    grep -q "^\*C_UNIT $scale PF\$" "$scaled" || stop "$nominal was not scaled to $corner"
+  done
 done
 
 # timing models, one corner a session, and the constraints of each mode
@@ -106,7 +128,7 @@ jobs=""
 for corner in slow typ fast; do
   ( export VIEW_CORNER=$corner VIEW_SDC=$work/flow.sdc
     session liberty_$corner "VIEWS liberty $corner done" \
-      openroad -no_init -no_splash -threads 1 -exit "$flow/views.tcl" ) &
+      sta -no_init -threads 1 -exit "$flow/views.tcl" ) &
   jobs="$jobs $!"
 done
 wait_all "$jobs" || stop "a timing model was not written (see $logs)"
@@ -145,6 +167,17 @@ for mode in func shift; do
     session check_abstract_$mode "VIEWS CHECK abstract done" \
       openroad -no_init -no_splash -threads 1 -exit "$flow/views_check.tcl" ) || exit 1
 done
+# the antenna read-back must fail on a copy with one pin's gate area removed
+awk '!done && /^ *ANTENNAGATEAREA /{done=1; next} 1' "$out/$design.lef" > "$work/${design}_broken.lef"
+[ "$(diff "$out/$design.lef" "$work/${design}_broken.lef" | grep -c '^<')" -eq 1 ] || stop "no gate area was removed from the copy"
+( export VIEW_LEF_CHECK=$work/${design}_broken.lef VIEW_ANTENNA_TABLE=$work/antenna.tsv
+  session antenna_broken "VIEWS CHECK antenna done" \
+    openroad -no_init -no_splash -threads 1 -exit "$flow/views_antenna_check.tcl" ) || exit 1
+grep -q "^VIEWS CHECK FAIL antenna [0-9]" "$logs/antenna_broken.log" || stop "the antenna read-back passed a copy with a figure removed"
+echo "VIEWS CHECK PASS the antenna read-back fails on a copy without one pin's gate area" >> "$summary"
+( export VIEW_LEF_CHECK=$out/$design.lef VIEW_ANTENNA_TABLE=$work/antenna.tsv
+  session check_antenna "VIEWS CHECK antenna done" \
+    openroad -no_init -no_splash -threads 1 -exit "$flow/views_antenna_check.tcl" ) || exit 1
 ( export VIEW_CHECK=supply
   session check_supply "VIEWS CHECK supply done" \
     openroad -no_init -no_splash -threads 1 -exit "$flow/views_check.tcl" ) || exit 1
@@ -173,7 +206,7 @@ done
 wait_all "$jobs" || stop "a timing model was not compared (see $logs)"
 
 # a warning from a netlist, SPEF or SDC reader means a loose name
-for log in "$logs"/abstract.log "$logs"/liberty_*.log "$logs"/sdc_*.log "$logs"/check_*.log \
+for log in "$logs"/abstract.log "$logs"/tile.log "$logs"/antenna.log "$logs"/liberty_*.log "$logs"/sdc_*.log "$logs"/check_*.log \
     "$logs"/block_*.log "$logs"/model_*.log; do
   if [ ! -f "$log" ]; then
     echo "VIEWS CHECK FAIL no log $log" >> "$summary"

@@ -106,15 +106,42 @@ proc figures {} {
   return $found
 }
 
-# the routed block from its netlist and parasitics
+# mean clock arrival at the top's own registers, midway between early and
+# late, which sign-off's port budgets take with the tiles as macros
+proc top_mean_arrival {clock} {
+  sta::worst_slack -max
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match u_tile* $name] || [string match u_sram* $name]} continue
+    set found {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend found [[$paths next] arrival]
+      }
+      $paths finish
+    }
+    if {![llength $found]} { error "no clock arrival at $name" }
+    lappend times [expr {([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2 * 1e9}]
+  }
+  if {![llength $times]} { error "no register on $clock" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# the routed block, flat, from its netlists and parasitics
 proc block_side {} {
   global views work design corner
-  foreach library $::env(VIEW_LIBS_[string toupper $corner]) {
+  foreach library $::env(VIEW_FLAT_LIBS_[string toupper $corner]) {
     read_liberty $library
   }
+  read_verilog $work/tile/djt_tile.v
   read_verilog $views/$design.v
   link_design $design
   read_spef $views/${design}_$corner.spef
+  foreach tile [get_cells -filter "ref_name == djt_tile"] {
+    read_spef -path [get_full_name $tile] $work/tile/djt_tile_$corner.spef
+  }
 
   # every driver with a load is annotated
   # The clock tree's dummy loads and the open neighbor outputs of the end
@@ -154,12 +181,10 @@ proc block_side {} {
   puts "VIEWS SPEF $corner unannotated drivers with loads $loose, partially annotated $partial"
 
   # mean clock arrival at the registers, against which the port budgets count
-  set ::clock_tree_built 1
-  source $::env(VIEW_SDC_HELPER)
   constrain
   set writer [open $work/timing_block_$corner.tsv w]
   foreach clock {clk axi_clk} {
-    puts $writer "mean\t$clock\t[format %.4f [mean_clock_arrival $clock]]"
+    puts $writer "mean\t$clock\t[format %.4f [top_mean_arrival $clock]]"
   }
   dict for {item value} [figures] {
     puts $writer "$item\t$value"
