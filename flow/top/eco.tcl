@@ -219,6 +219,15 @@ proc eco_repair {label {timing 1}} {
     trim_correct
   }
 
+  # Routing a round's cells moves some leaves of the tree (the earliest
+  # register came 0.025 ns earlier over run top-signoff-17's rounds), so
+  # every round trims the clock again before its repairs. The trim edits
+  # the database directly, which must come before any wire estimate
+  # (EST-0104 otherwise).
+  if {$timing} {
+    trim_clocks
+  }
+
   # Nets that the repairs cut get wires estimated from placement, and the
   # others keep their extracted ones. Without any wire estimate, run
   # top-signoff-12 drove detours of several hundred microns with the
@@ -236,13 +245,6 @@ proc eco_repair {label {timing 1}} {
   # (without it a round saw no setup miss where the extraction gave
   # -0.192 ns).
   report_slack "before the $label round"
-
-  # Routing a round's cells moves some leaves of the tree (the earliest
-  # register came 0.025 ns earlier over run top-signoff-17's rounds), so
-  # every round trims the clock again before its repairs.
-  if {$timing} {
-    trim_clocks
-  }
 
   sram_pin_buffers
 
