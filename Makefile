@@ -55,7 +55,7 @@ xcheck:
 	tests/xcheck/run.sh
 
 tile-units:
-	$(MAKE) -C tests/tile_units
+	tests/tile_units/run.sh
 
 # tile flow
 tile-place:
@@ -102,8 +102,12 @@ top-route: top-place
 	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) cts grt
 
 # constraints before routing
+# The top is synthesized on the routed tile's views where they exist, and
+# on the placed tile's otherwise, as in CI.
 early: tile-place
 	signoff run signoff/djt_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff/tile_early
+	$(MAKE) tile-views VIEW_STAGE=$(if $(wildcard $(TILE_RESULTS)/6_final.odb),6_final,3_place)
+	$(MAKE) top-synth
 	signoff run signoff/edinara_djt.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/top_early
 
 # every level from a clean checkout to GDS, then the signoff command and
@@ -151,7 +155,7 @@ VIEWS_DIR ?= $(ROOT)/build/views
 VIEWS_TILES ?= $(ROOT)/build/flow/tile_views
 VIEWS_TILE_RESULTS ?= $(TILE_RESULTS)
 
-.PHONY: views doc-pins power-slow
+.PHONY: views doc-pins doc-tables power-slow
 
 views:
 	scripts/views.sh $(TOP_RESULTS) $(VIEWS_TILES) $(VIEWS_TILE_RESULTS) $(VIEWS_DIR)
@@ -162,6 +166,16 @@ doc-pins:
 	@[ -n "$(RUN)" ] || { echo "doc-pins: name the run, as in make doc-pins RUN=top-signoff-8"; exit 2; }
 	PIN_TABLE_ODB=$(TOP_RESULTS)/6_final.odb PIN_TABLE_RUN=$(RUN) PIN_TABLE_DOC=doc/integration.rst \
 	  openroad -exit -no_init -no_splash -threads 1 flow/top/pin_table.tcl
+
+# clock insertion, port budget and scan chain tables of the integration
+# notes, from a build's views, scan check and sign-off, naming the run
+DOC_VIEWS ?= $(VIEWS_DIR)
+DOC_SCAN ?= $(ROOT)/build/scan
+DOC_SIGNOFF ?= $(ROOT)/build/signoff/edinara_djt
+
+doc-tables:
+	@[ -n "$(RUN)" ] || { echo "doc-tables: name the run, as in make doc-tables RUN=top-signoff-19"; exit 2; }
+	python3 scripts/doc_tables.py --run $(RUN) --views $(DOC_VIEWS) --scan $(DOC_SCAN) --signoff $(DOC_SIGNOFF) doc/integration.rst
 
 # power of the workload at the slow corner; sign-off judges the typical one
 power-slow:

@@ -389,6 +389,8 @@ The chip balances its clock tree to the mean arrival at the block's registers, a
 port budgets count. The insertion below is measured from the clock pin with an ideal edge at the
 pin. The earliest and latest arrivals are those of the timing models.
 
+.. clock insertion table: written by scripts/doc_tables.py from the hand-off views and sign-off's timing
+
 .. list-table:: Clock insertion of run top-signoff-12 (rising edge, ns)
    :header-rows: 1
    :widths: 22 13 17 13 17 18
@@ -417,6 +419,8 @@ pin. The earliest and latest arrivals are those of the timing models.
      - 1.233
      - 1.213 to 1.250
      - 1.323
+
+.. end of clock insertion table
 
 The last column is sign-off's figure, which drives the clock port with ``sg13g2_buf_4`` as the
 constraints do.
@@ -472,6 +476,8 @@ input and output delays are 0 ns. The budgets assume a driver like ``sg13g2_buf_
 The margin is what the timing models leave at the mean arrival of the table above, after the 0.25 ns
 setup or 0.05 ns hold uncertainty and without OCV. Setup is the worst of the slow corner, hold the
 worst of the fast corner.
+
+.. port budget table: written by scripts/doc_tables.py from the hand-off views
 
 .. list-table:: Port budgets, with margins of run top-signoff-12
    :header-rows: 1
@@ -532,6 +538,8 @@ worst of the fast corner.
      - at most 16 ns to the synchronizers
      -
      -
+
+.. end of port budget table
 
 The models' constraints hold ``test_mode`` at 0, so it has no margin of its own, and the margins
 in its row are those of ``scan_en`` and ``scan_in[14:0]``. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
@@ -705,6 +713,8 @@ Each chain runs from its ``scan_in`` bit through the tile segments listed, in th
 through the top's own flops to its ``scan_out`` bit. A tile segment ``u_tileK/n`` is the tile's
 chain n.
 
+.. scan chain table: written by scripts/doc_tables.py from the top's scan check
+
 .. list-table:: Scan chains of run top-signoff-12
    :header-rows: 1
    :widths: 10 12 12 66
@@ -777,6 +787,8 @@ chain n.
      - ``axi_clk``
      - 166
      - 166 top flops
+
+.. end of scan chain table
 
 In run top-signoff-12 the chains hold 24,341 flops. They were traced through the routed netlists by
 the top's scan check (``tests/scan/run.sh``), which also shifts every chain in simulation at 25 MHz.

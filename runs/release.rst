@@ -1,0 +1,172 @@
+Release 1.0: repeatability, clock trim and hand-off views
+========================================================
+
+Runs top-signoff-17 and top-signoff-18 signed off both levels on build
+folders that held earlier stages. A clean build of commit 36baeb6
+(``make -j2 signoff THREADS=8`` beside a copy of the locked limits, on an
+empty build folder and with an empty HOME, 228 minutes) did not repeat
+that result, although no input of the flow differs between commit b2ba238
+(run top-signoff-17) and commit 36baeb6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-signoff-17
+     - clean build of 36baeb6
+   * - ``djt_tile``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, every figure equal
+   * - ``edinara_djt``
+     - SIGNOFF PASS (run top-signoff-18)
+     - SIGNOFF FAIL on record only (``excepted_endpoints: 7566, recorded as 7564``)
+   * - setup at slow, sign-off
+     - +0.187 ns
+     - +0.058 ns
+   * - flat skew of ``clk`` at slow
+     - 0.552 ns
+     - 0.637 ns (``flat_timing`` FAIL)
+   * - first ECO round
+     - 1,249 cells
+     - 1,186 cells
+   * - ECO's own skew figure at the end
+     - 0.552 ns
+     - 0.647 ns
+
+Repeatability
+-------------
+
+Each ORFS stage log ends with a table of the stages' database digests
+(``sha1sum .odb``). The top was built twice more from empty work folders
+at commit 36baeb6 with eight threads, through global route
+(``make top-route THREADS=8``), both on run top-signoff-17's tile views:
+once with an empty HOME and no locale (``env -i``), once in the usual
+shell. Every stage's database equals run top-signoff-17's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run top-signoff-17
+     - empty HOME
+     - usual shell
+   * - ``1_synth``
+     - af1d1d436a66ba4bb357
+     - af1d1d436a66ba4bb357
+     - af1d1d436a66ba4bb357
+   * - ``2_4_floorplan_pdn``
+     - bdbcce7382747c28bf9c
+     - bdbcce7382747c28bf9c
+     - bdbcce7382747c28bf9c
+   * - ``3_3_place_gp``
+     - 7d6edaaed30bf8d65818
+     - 7d6edaaed30bf8d65818
+     - 7d6edaaed30bf8d65818
+   * - ``3_5_place_dp``
+     - 20fdb29bfd3fbc215519
+     - 20fdb29bfd3fbc215519
+     - 20fdb29bfd3fbc215519
+   * - ``4_1_cts``
+     - cbef2d26e0d75306d6d7
+     - cbef2d26e0d75306d6d7
+     - cbef2d26e0d75306d6d7
+   * - ``5_1_grt``
+     - 3250308dbe783905bf8f
+     - 3250308dbe783905bf8f
+     - 3250308dbe783905bf8f
+
+The top's stages therefore repeat from the same inputs at the same thread
+count, and neither HOME nor the locale enters them. The tile's stages in
+run top-signoff-17 had been built on four threads (``ORD-0030 Using 4
+thread(s)`` in every stage log), while the clean build built the tile on
+eight. A tile built on eight threads from an empty folder at commit
+36baeb6 equals the four-thread tile through the clock tree and differs
+from global route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - four threads (run top-signoff-17)
+     - eight threads
+   * - ``3_3_place_gp``
+     - 41312eef4403981551e4
+     - 41312eef4403981551e4
+   * - ``4_1_cts``
+     - 24d00c539f56fcbdc5b7
+     - 24d00c539f56fcbdc5b7
+   * - ``5_1_grt``
+     - deaf25fc332799154296
+     - 98a966fa048ebdf3d3d1
+
+A different tile layout gives different tile views, which every stage of
+the top from the floorplan on reads. The global route stage was not
+narrowed further. ``THREADS`` is now fixed at 8 in the Makefile.
+
+Clock trim
+----------
+
+The clean build's ECO ended with its own skew figure at 0.647 ns, over
+the trim's window of 0.55 ns. Its log was not kept on this machine, so
+where the skew grew after the trim is not known. Two faults of the trim
+were found on run top-signoff-17's routed database instead:
+
+- The trim placed the tiles' registers from the tile's timing view plus a
+  fixed 0.11 ns at the slow corner. The view counts from an ideal edge at
+  the tile pin, where the real edge takes 0.18 to 0.26 ns. On run
+  top-signoff-17's final layout that put the tiles at 2.972 to 3.426 ns,
+  against 3.073 to 3.394 ns from flat timing.
+- The trim ran once, before the repair rounds. Routing the rounds' cells
+  moved the earliest top register from 2.943 to 2.918 ns in run
+  top-signoff-17, and nothing trimmed it again.
+
+The tile's views now include a table of the clock arrival at its earliest
+and latest register for slews of 0.02 to 0.6 ns at its pin, from its own
+routed netlist and extraction, each register midway between its early and
+late clock as flat timing counts it. The trim interpolates it at each tile
+pin's slew. On run top-signoff-17's final layout the trim's figures then
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trim, view plus 0.11 ns
+     - trim, table
+     - flat timing
+   * - tiles at slow
+     - 2.972 to 3.426 ns
+     - 3.076 to 3.395 ns
+     - 3.073 to 3.394 ns
+   * - tiles at fast
+     - 1.327 to 1.516 ns
+     - 1.374 to 1.546 ns
+     - 1.374 to 1.548 ns
+   * - skew at slow
+     - 0.552 ns
+     - 0.552 ns
+     - 0.552 ns
+   * - skew at fast
+     - 0.267 ns
+     - 0.294 ns
+     - 0.296 ns
+
+Every repair round now trims again before its repairs. The first trial of
+that, on run top-signoff-17's routed database, stopped with ``[ERROR
+EST-0104] inconsistent parasitics state``: the trim edits the database
+directly, and it ran after the round's wire estimates. It now runs before
+them, and a trial round (trim, estimates, SRAM input buffers, slew and
+timing repair, without routing) ended at setup +0.178 ns slow and hold
++0.035 ns fast on the estimates. The rounds may run up to eight, so that
+a small last round is followed by one that judges its routing.
+
+Hand-off views
+--------------
+
+The timing models are written from the flat block, the top's routed
+netlist and parasitics with each tile's routed netlist and the tile's own
+extraction. On run top-signoff-17's build ``make views`` then passed every
+read-back (3,684 figures a corner within 10 ps, 1,840 pins with antenna
+figures); the fast model's latest falling edge of ``clk`` is 1.519 ns,
+equal to the flat block's, where the model written on the tiles' views
+gave 0.828 ns against the block's 1.490 ns.
