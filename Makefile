@@ -5,8 +5,8 @@ ROOT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 STAGE = scripts/stage.sh
-# Runs repeat exactly only at one thread count: a tile routed on four
-# threads differs from one routed on eight, and so does every top built on it.
+# Runs repeat exactly only at one thread count: the tile's global route
+# stage on four threads differs from the one on eight.
 THREADS := 8
 
 TILE_CONFIG = $(ROOT)/flow/tile/config.mk

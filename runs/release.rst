@@ -80,8 +80,8 @@ count, and neither HOME nor the locale enters them. The tile's stages in
 run top-signoff-17 had been built on four threads (``ORD-0030 Using 4
 thread(s)`` in every stage log), while the clean build built the tile on
 eight. A tile built on eight threads from an empty folder at commit
-36baeb6 equals the four-thread tile through the clock tree and differs
-from global route on:
+36baeb6 equals the four-thread tile through the clock tree, differs at
+global route, and comes out equal again after detailed routing:
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,16 @@ from global route on:
    * - ``5_1_grt``
      - deaf25fc332799154296
      - 98a966fa048ebdf3d3d1
+   * - ``5_2_route``
+     - 7df9f9953749cf83af39
+     - 7df9f9953749cf83af39
+   * - ``6_final``
+     - 3f51ff86466e0f54e110
+     - 3f51ff86466e0f54e110
 
-A different tile layout gives different tile views, which every stage of
-the top from the floorplan on reads. The global route stage was not
-narrowed further. ``THREADS`` is now fixed at 8 in the Makefile.
+The tile's thread count therefore does not explain the clean build's top.
+``THREADS`` is now fixed at 8 in the Makefile all the same, since the
+global route stage shows that a stage's database can depend on it.
 
 Clock trim
 ----------
