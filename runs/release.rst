@@ -106,6 +106,25 @@ global route, and comes out equal again after detailed routing:
      - 3f51ff86466e0f54e110
 
 The tile's thread count therefore does not explain the clean build's top.
+The global route databases of the two eight-thread tiles (this one and
+that of run top-signoff-19) differ as well, by 24 bytes, while their DEF
+and every global route guide are equal line for line: the stage numbers
+some objects in another order, and nothing that detailed routing reads
+changes.
+
+Run top-signoff-19 (the release run, below) then built both levels from
+an empty build folder at the pinned count. Its tile views equal run
+top-signoff-17's byte for byte, its top stages equal the table above
+through global route, and its routed database before the ECO
+(``5_2_route_pre_eco.odb``, digest 58dcb6636fe0bd917735) equals run
+top-signoff-17's. Its clock trim then added the same 198 cells with the
+same figures (``eco trimmed slow: setup -2.074 ns, hold -0.127 ns``).
+Every stage of the top on this machine therefore repeats up to the ECO.
+The clean build of commit 36baeb6 gave a different routed top from the
+same inputs, and its logs were not kept on this machine, so which stage
+first differed there could not be found. The closure is held against such
+a spread by the ECO itself, which repairs until a round changes nothing,
+and by the clock trim's guard.
 ``THREADS`` is now fixed at 8 in the Makefile all the same, since the
 global route stage shows that a stage's database can depend on it.
 

@@ -250,6 +250,36 @@ produce the figure.
      - 0
      - 0
      - 476,908 (hold cells 7.11%)
+   * - top-grt-repeat-1
+     - 36baeb6 (clean clone, empty work folder, empty HOME, run top-signoff-17's tile views)
+     - edinara_djt, repeatability through global route on eight threads
+     - global route; every stage's database equals run top-signoff-17's
+     - -3.120 (flow, global route)
+     - -106.76
+     - -0.004 (flow)
+     - 0
+     - --
+     - 441,175
+   * - top-grt-repeat-2
+     - 36baeb6 (clean clone, empty work folder, usual shell, run top-signoff-17's tile views)
+     - edinara_djt, repeatability through global route on eight threads
+     - global route; every stage's database equals run top-signoff-17's
+     - -3.120 (flow, global route)
+     - -106.76
+     - -0.004 (flow)
+     - 0
+     - --
+     - 441,175
+   * - tile-repeat-8
+     - 36baeb6 (clean clone, empty build folder)
+     - djt_tile on eight threads against run tile-signoff-e's four
+     - GDS; the routed database equals run tile-signoff-e's, the global route database differs in object numbering only
+     - as run tile-signoff-e
+     - --
+     - --
+     - 0
+     - --
+     - as run tile-signoff-e
 
 Records
 -------
@@ -263,3 +293,6 @@ Records
 - ``top_closure.rst``: the clock trim stage, the subtrees of the south
   channel and the feeder strip, slew repair on extracted wires and the
   closing runs of the top.
+- ``release.rst``: repeatability of the build, the clock trim's tile table
+  and its trim in every round, the flat timing models, and the release run
+  of release 1.0.
