@@ -160,17 +160,45 @@ proc sram_pin_buffers {} {
 # whose routed wire detours far from it keeps the long wire (run
 # top-signoff-12 left a nand2_2 at 3.1 ns of slew).
 proc driver_buffers {} {
+  # Slew over its limit, and capacitance within 3% of it: this session's
+  # extraction read 299.9 fF where sign-off's read 300.7 fF against a
+  # limit of 300 fF (run top-signoff-19, a register's output on a long
+  # read-data net), so a load at its limit here is taken as a miss there.
+  # Without -violators the check lists the worst pins, met or not.
   set report $::env(RESULTS_DIR)/eco_electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
+  report_check_types -max_slew -violators > $report
+  report_check_types -max_capacitance -max_count 5000 >> $report
   set reader [open $report]
   set lines [split [read $reader] \n]
   close $reader
   file delete $report
-  set nets [dict create]
+  set selected {}
+  set near 0
   foreach line $lines {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack verdict]} {
       continue
     }
+    if {$verdict eq "VIOLATED"} {
+      lappend selected $name
+    } elseif {$limit > 0 && $value >= 0.9 * $limit} {
+      # the report gives two decimals: the net's load is read in full
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {[llength $net] != 1} {
+        continue
+      }
+      set load 0
+      foreach corner {slow fast} {
+        set load [expr {max($load, 1e12 * [sta::Net_capacitance $net [sta::find_scene $corner] max])}]
+      }
+      if {$load >= 0.97 * $limit} {
+        lappend selected $name
+        incr near
+      }
+    }
+  }
+  puts "eco: $near pins within 3% of their capacitance limit"
+  set nets [dict create]
+  foreach name $selected {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1 || [get_property $pin is_clock]} {
       continue
