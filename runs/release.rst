@@ -195,3 +195,48 @@ read-back (3,684 figures a corner within 10 ps, 1,840 pins with antenna
 figures); the fast model's latest falling edge of ``clk`` is 1.519 ns,
 equal to the flat block's, where the model written on the tiles' views
 gave 0.828 ns against the block's 1.490 ns.
+
+Run top-signoff-19
+------------------
+
+The first release run: commit cfa8508, ``make -j2 signoff`` in a clean
+clone placed beside a copy of the locked limits, on an empty build folder,
+under ``env -i`` with an empty HOME and ``LANG=C.UTF-8``, with THREADS
+pinned at 8. The figures below were read from its log and reports while
+it ran; the machine was replaced before its last checks had been read,
+and its build folder was lost with it, so its drc, lvs and record
+verdicts and its own checks are not known.
+
+- ``djt_tile``: ``SIGNOFF PASS djt_tile: 30 passed``, every figure equal
+  to run tile-signoff-e's.
+- The top's stages repeated run top-signoff-17's through the routed
+  database before the ECO (above), and its clock trim added the same 198
+  cells.
+- Before the ECO (after the trim): setup -2.072 ns at slow, hold
+  -0.108 ns at fast, clock skew 0.833 ns in the ECO's own figure.
+- The ECO's repair rounds added 1,251, 151, 17 and 2 cells, then one cell
+  in each of the fifth to eighth rounds and in the last (slew and
+  capacitance only): 1,624 cells with the trim. From the fifth round on,
+  ``repair_design`` inserted one buffer a round for one fanout miss and
+  reported 39 capacitance misses (against its 10% margin) that it left,
+  so no round changed nothing and the rounds ran to their limit of
+  eight. The routing stage took 5,409 s (90 minutes).
+- The ECO's own figures at its end: setup +0.255 ns at slow, hold
+  +0.036 ns at fast, skew 0.533 ns at slow and 0.284 ns at fast; at slow
+  the top's registers from 2.926 to 3.459 ns and the tiles' from 3.088
+  to 3.384 ns.
+- ``edinara_djt``'s sign-off failed electrical: capacitance 300.7 fF
+  against 300 fF at the slow corner, in the ``func`` and ``shift`` modes,
+  on one net (``read_data[240]``, driven by
+  ``u_read3.data_out[48]$_DFF_PN0_/Q``, an ``sg13g2_sdfrbpq_1`` at
+  y = 2,334 um, to an ``a221oi`` at y = 1,911 um, 0.30 pF of wire).
+  The groups that had been read before the machine was replaced (slack,
+  clocks, power, bench, coverage and others) passed. OpenROAD, reading
+  sign-off's extraction of the same layout, also put the net 0.7 fF over
+  its limit; the ECO's own extraction put it just under, and the ECO's
+  driver buffers took only the pins that its check listed as violated.
+- ``make power-slow`` on its build: 220.79 mW at the slow corner.
+
+The ECO now buffers every net whose load at either corner comes within 3%
+of its driver's capacitance limit as well (commit d7a9d11). Nothing else
+in the flow changed for the next release run.

@@ -280,6 +280,16 @@ produce the figure.
      - 0
      - --
      - as run tile-signoff-e
+   * - top-signoff-19
+     - cfa8508 (the first release run: clean clone beside a copy of the locked limits, empty build folder, empty HOME, eight threads)
+     - djt_tile and edinara_djt from an empty build folder
+     - GDS; sign-off (djt_tile SIGNOFF PASS; edinara_djt failed electrical, 300.7 fF against 300 fF on one net); its build folder was lost with the machine before the run's last checks were read
+     - +0.255 (ECO, slow)
+     - --
+     - +0.036 (ECO, fast)
+     - 0
+     - --
+     - --
 
 Records
 -------
