@@ -119,14 +119,103 @@ through global route, and its routed database before the ECO
 (``5_2_route_pre_eco.odb``, digest 58dcb6636fe0bd917735) equals run
 top-signoff-17's. Its clock trim then added the same 198 cells with the
 same figures (``eco trimmed slow: setup -2.074 ns, hold -0.127 ns``).
-Every stage of the top on this machine therefore repeats up to the ECO.
-The clean build of commit 36baeb6 gave a different routed top from the
-same inputs, and its logs were not kept on this machine, so which stage
-first differed there could not be found. The closure is held against such
-a spread by the ECO itself, which repairs until a round changes nothing,
-and by the clock trim's guard.
-``THREADS`` is now fixed at 8 in the Makefile all the same, since the
+These builds all ran on one machine, from checkouts whose paths had the
+same length. The clean build of commit 36baeb6 gave a different routed top
+from the same inputs, and its logs were not kept on this machine; the next
+section finds the stage and the cause on this machine.
+``THREADS`` is fixed at 8 in the Makefile all the same, since the tile's
 global route stage shows that a stage's database can depend on it.
+
+Detailed placement follows the checkout's path
+----------------------------------------------
+
+The second release run (run top-signoff-20, below) ran on a replacement
+machine, from a clean clone at ``/var/cache/djt-relB/main``. Its top
+equals run top-signoff-17's through global placement and the resizer
+stage (``3_4_place_resized``, digest f7750859980469431531), and differs
+from detailed placement on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run top-signoff-17
+     - run top-signoff-20
+   * - ``3_3_place_gp``
+     - 7d6edaaed30bf8d65818
+     - 7d6edaaed30bf8d65818
+   * - ``3_5_place_dp``
+     - 20fdb29bfd3fbc215519
+     - 655cdea44760a5cfcca3
+   * - ``4_1_cts``
+     - cbef2d26e0d75306d6d7
+     - 0a7f9e93bc6edd0dafac
+   * - ``5_1_grt``
+     - 3250308dbe783905bf8f
+     - daa7996c040958aa4299
+
+The two detailed placement logs differ in one step, ``optimize_mirroring``
+(``Mirrored 1492 instances`` against 1493); the placement before it
+(``improve_placement``, final HPWL 4,173,903.2 um) is equal. The stage was
+run again alone on run top-signoff-20's own ``3_4_place_resized.odb``, in
+scratch work folders, with the project's files reached through paths of
+several lengths (the same clone through symbolic links):
+
+.. list-table::
+   :header-rows: 1
+
+   * - project path
+     - length
+     - mirrored
+     - ``3_5_place_dp``
+   * - ``/var/cache/djt-det/main`` (ten runs: plain, four at once, one
+       core, ASLR off with ``setarch -R``, a 20 kB variable in the
+       environment, make's variables)
+     - 23
+     - 1493
+     - 20fdb29bfd3fbc215519
+   * - ``/var/cache/djt-relB/main``
+     - 24
+     - 1492
+     - 655cdea44760a5cfcca3
+   * - ``/var/cache/djt-relA/main``, ``/var/cache/djt-relC/main``
+     - 24
+     - 1492
+     - 655cdea44760a5cfcca3
+   * - ``/var/cache/djt-xyz/main``
+     - 23
+     - 1493
+     - 20fdb29bfd3fbc215519
+   * - ``/var/cache/djt-relAB/main``
+     - 25
+     - 1493
+     - 20fdb29bfd3fbc215519
+
+So the step repeats exactly for one path, and gives one of two placements
+by the length of the path from which the flow reads the libraries and
+hooks, which shifts the tool's heap. The same path ``/var/cache/djt-relA/main``
+gave 20fdb29bfd3fbc215519 on the first machine (run top-signoff-19), so the
+machine enters too. The cause is a known fault of OpenROAD's detailed
+placer: ``optimize_mirroring`` keeps the nets' boxes in a hash map keyed by
+pointer and sorts them by wire length alone with an unstable sort, so
+nets of equal length are mirrored in heap order (OpenROAD pull request
+10573, "dpl: make optimize_mirroring deterministic", which breaks the tie
+by net id; the installed OpenROAD 26Q2 does not have it). The same
+request lists other sorts of that kind, in the resizer among them, which
+may make later stages depend on the heap as well; they were not tested
+here.
+
+Run top-signoff-20's routed database before the ECO stood at setup
+-2.886 ns at slow, and its clock trim added 228 cells: the figures of the
+clean build of commit 36baeb6 above, where run top-signoff-17's trim
+added 198 cells. That build therefore very likely had the second
+placement too.
+
+The flow can't make the installed tool repeat across paths and machines,
+so a build repeats only at the same path length on the same machine. The
+closure has to hold across that spread: run top-signoff-20 is a second
+layout from the same inputs, and its figures (below) show how the ECO
+and sign-off came out on it.
 
 Clock trim
 ----------
@@ -212,8 +301,9 @@ verdicts and its own checks are not known.
 - The top's stages repeated run top-signoff-17's through the routed
   database before the ECO (above), and its clock trim added the same 198
   cells.
-- Before the ECO (after the trim): setup -2.072 ns at slow, hold
-  -0.108 ns at fast, clock skew 0.833 ns in the ECO's own figure.
+- The routed database before the ECO, in the ECO's first figures (as
+  noted during the run; its log is lost): setup -2.072 ns at slow, hold
+  -0.108 ns at fast, clock skew 0.833 ns.
 - The ECO's repair rounds added 1,251, 151, 17 and 2 cells, then one cell
   in each of the fifth to eighth rounds and in the last (slew and
   capacitance only): 1,624 cells with the trim. From the fifth round on,
