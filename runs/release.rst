@@ -211,8 +211,14 @@ clean build of commit 36baeb6 above, where run top-signoff-17's trim
 added 198 cells. That build therefore very likely had the second
 placement too.
 
-The flow can't make the installed tool repeat across paths and machines,
-so a build repeats only at the same path length on the same machine. The
+A trial left the step out (a ``PRE_DETAIL_PLACE_TCL`` hook in the scratch
+run that makes ``optimize_mirroring`` print a line and do nothing): the
+stage then gave one database, 86e21e006ffbd446d51e, from paths of 23 and
+24 characters. Whether the later stages then repeat across paths was not
+tested, and the flow was not changed for release 1.0, whose run had
+already passed that stage. As the flow stands, it can't make the
+installed tool repeat across paths and machines, so a build repeats only
+at the same path length on the same machine. The
 closure has to hold across that spread: run top-signoff-20 is a second
 layout from the same inputs, and its figures (below) show how the ECO
 and sign-off came out on it.

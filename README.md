@@ -175,10 +175,13 @@ under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks; the four-state check; the tile unit-count test; the tile through placement with its floorplan and scan check; signoff's early check on the placed tile and on the synthesized top |
 | `make bench`, `make mutants` | signoff's function checks alone |
-| `make tile-place`, `make tile-gds`, `make tile-views`, `make top-place`, `make top-route`, `make top-gds` | flow stages; a stage reruns when the content of its inputs changes |
+| `make xcheck`, `make tile-units` | the four-state check after reset; the tile at 4, 6 and 12 region units against the model |
+| `make early` | signoff's early check on the placed tile, the tile's views and the synthesized top |
+| `make tile-place`, `make tile-gds`, `make tile-views`, `make top-synth`, `make top-floorplan`, `make top-place`, `make top-route`, `make top-gds` | flow stages; a stage reruns when the content of its inputs changes |
 | `make formal` | SymbiYosys proofs that the three surviving mutants are equivalent under the stimulus that the specification allows; `tests/formal/run.sh --fault` shows each proof failing once its assumption is dropped (outside CI) |
 | `make views` | the block's hand-off views from the routed top (GDS, LEF abstract, Liberty at three corners, netlist with and without supply pins, SPEF at three corners, SDC of each mode) into `build/views/`, each read back by its consumer |
 | `make doc-pins RUN=name` | the pin and supply tables of the integration notes, from the routed top, naming the run |
+| `make doc-tables RUN=name` | the clock insertion, port budget and scan chain tables of the integration notes, from `make views`, the scan check and the top's sign-off, naming the run |
 | `make power-slow` | signoff's power check at the slow corner (sign-off judges the typical one) |
 | `make -j2 signoff` | every level from a clean checkout to GDS (the top's ECO stage included), `signoff` at both levels, and the project's own checks: four-state check, tile unit counts, scan shift simulation at both levels, floorplan checks, hold-buffer share, TopMetal2 spacing, launch-register resets and flat timing across the hierarchy; the tile is signed off while the top is built |
 
