@@ -10,9 +10,10 @@ of each port is given in Edinara-DJT interface, section Ports, and the design in
 specification.
 
 Figures that a layout run produces name that run in their table, and a later run replaces each such
-table as a whole. The pin and supply tables and the hand-off views come from run top-signoff-17, which
-is signed off. The clock insertion, port budget and scan chain tables, and the figures in the text
-that name it, come from run top-signoff-12 and have not been renewed.
+table as a whole. The pin, supply, clock insertion, port budget and scan chain tables and the
+hand-off views come from run top-signoff-20, the run of release 1.0, whose flat skew over the flops of
+both clocks misses the specification by 0.022 ns (see the README). Figures in the text that name an
+earlier run come from that run and have not been renewed.
 
 Hand-off views
 ==============
@@ -109,7 +110,7 @@ and is not edited by hand.
 
 .. pin table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Signal pins of run top-signoff-17
+.. list-table:: Signal pins of run top-signoff-20
    :header-rows: 1
    :widths: 12 12 28 12 10 13 13
 
@@ -563,7 +564,7 @@ the pin table.
 
 .. supply table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Supply pins of run top-signoff-17
+.. list-table:: Supply pins of run top-signoff-20
    :header-rows: 1
    :widths: 8 12 22 10 28 20
 

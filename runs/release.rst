@@ -336,3 +336,78 @@ verdicts and its own checks are not known.
 The ECO now buffers every net whose load at either corner comes within 3%
 of its driver's capacitance limit as well (commit d7a9d11). Nothing else
 in the flow changed for the next release run.
+
+Run top-signoff-20 (release 1.0)
+--------------------------------
+
+Commit d7a9d11, ``make -j2 signoff`` in a clean clone at
+``/var/cache/djt-relB/main`` placed beside a copy of the locked limits, on
+an empty build folder, under ``env -i`` with an empty HOME and
+``LANG=C.UTF-8``, THREADS pinned at 8, started at 20:04 on a freshly
+started machine. Its flow inputs differ from run top-signoff-19's only in
+the ECO's capacitance margin. The tile's stages and views came out equal
+to run top-signoff-17's (``5_2_route`` 7df9f9953749cf83af39, ``6_final``
+3f51ff86466e0f54e110, the four committed views byte for byte), and the
+tile was signed off (``SIGNOFF PASS djt_tile: 30 passed``). The top took
+the second detailed placement (above).
+
+The ECO (``5_2_route``, 11,439 s of a routing stage of 3 h 11 min):
+
+::
+
+    eco before slow: setup -2.886 ns, hold 0.052 ns
+    eco before fast: setup 2.956 ns, hold -0.105 ns
+    clocks before slow: top registers 2.634 to 3.562 ns, mean 2.954, farthest from it 0.608; tiles 3.062 to 3.396 (pins within 0.060); skew 0.928
+    eco trim: 228 cells added, 228 new or changed, 286 nets routed again
+    clocks trimmed slow: top registers 2.946 to 3.543 ns, mean 3.090, farthest from it 0.453; tiles 3.062 to 3.399 (pins within 0.062); skew 0.596
+    eco: 271 sram inputs buffered beside their pins
+    eco: 10 pins within 3% of their capacitance limit
+    eco: 61 nets over their limits buffered beside their drivers
+    eco first: 1090 cells added, 1460 new or changed, 3355 nets routed again
+    eco after the first round slow: setup -0.004 ns, hold 0.063 ns
+    eco second: 154 cells added, 181 new or changed, 467 nets routed again
+    eco after the second round slow: setup 0.120 ns, hold 0.062 ns
+    eco third: 25 cells added, 25 new or changed, 50 nets routed again
+    eco fourth: 3 cells added, 3 new or changed, 6 nets routed again
+    eco fifth ... eighth, last: 1 cell each
+    eco after slow: setup 0.120 ns, hold 0.062 ns
+    eco after fast: setup 2.907 ns, hold 0.035 ns
+    clocks after slow: top registers 2.934 to 3.529 ns, mean 3.081, farthest from it 0.447; tiles 3.037 to 3.390 (pins within 0.079); skew 0.594
+    clocks after fast: top registers 1.251 to 1.569 ns, mean 1.326, farthest from it 0.243; tiles 1.356 to 1.547 (pins within 0.060); skew 0.318
+
+1,505 ECO cells in all. From the fifth round on, ``repair_design`` found
+one fanout miss and 24 capacitance misses against its 10% margin each
+round and inserted one buffer, so the rounds ran to their limit, about
+12 minutes each; the capacitance margin's buffers (14 nets within 3% of
+their limit) went in during the first three rounds. Hold at fast ended
+at +0.035 ns in the ECO's own figures.
+
+Own checks on its build: ``xcheck``, ``tile_units``, ``scan_tile``,
+``scan_top``, ``floorplan_tile``, ``floorplan_top``,
+``hold_buffers_tile`` (0.99%), ``hold_buffers_top`` (1,594 hold cells,
+5.72% of 454,984 um2), ``topmetal2_spacing`` and ``launch_resets`` pass.
+``flat_timing`` fails on one figure in both modes:
+
+::
+
+    PASS func slow skew_clk                       0.594 ns (at most 0.6)
+    FAIL func slow skew_all_clocks                0.622 ns (at most 0.6)
+    PASS func fast skew_all_clocks                0.325 ns (at most 0.6)
+
+    axi_clk  all         166 flops, midway arrival 2.907 to 2.928 ns
+    clk      all       24175 flops, midway arrival 2.934 to 3.529 ns (u_record.early_slot1[83]$_DFFE_PN0P_, u_read3.data_out[62]$_DFF_PN0_)
+
+The 166 ``axi_clk`` flops arrive at 2.907 to 2.928 ns, and the latest
+``clk`` register (``u_read3.data_out[62]``, a read register between the
+SRAM columns) at 3.529 ns. The clock trim counts its window on ``clk``
+alone and never moves the ``axi_clk`` tree, so the spread over both
+clocks is 0.622 ns against the 0.6 ns over every flop that the
+specification asks. In run top-signoff-17's layout the latest ``clk``
+register came at 3.470 ns, and the same tree then stayed inside the
+bound. The other flat figures: setup +0.120 ns at slow, hold +0.039 ns
+at fast, insertion 3.705 ns, tile clock pins within 0.080 ns at slow and
+0.061 ns at fast, abutment hold at least +0.348 ns at fast, SRAM leads
+0.411 to 0.535 ns at slow.
+
+``make views`` on its build passed every read-back (3,684 figures a
+corner within 10 ps); ``make power-slow``: 220.74 mW.
