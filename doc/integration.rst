@@ -392,7 +392,7 @@ pin. The earliest and latest arrivals are those of the timing models.
 
 .. clock insertion table: written by scripts/doc_tables.py from the hand-off views and sign-off's timing
 
-.. list-table:: Clock insertion of run top-signoff-12 (rising edge, ns)
+.. list-table:: Clock insertion of run top-signoff-20 (rising edge, ns)
    :header-rows: 1
    :widths: 22 13 17 13 17 18
 
@@ -403,23 +403,23 @@ pin. The earliest and latest arrivals are those of the timing models.
      - ``axi_clk`` earliest to latest
      - ``clk`` mean, ``sg13g2_buf_4`` at the pin
    * - ``slow_1p08V_125C``
-     - 2.918
-     - 2.411 to 3.314
-     - 2.852
-     - 2.832 to 2.865
-     - 3.079
+     - 2.920
+     - 2.428 to 3.368
+     - 2.851
+     - 2.842 to 2.862
+     - 3.081
    * - ``typ_1p20V_25C``
-     - 1.865
-     - 1.537 to 2.121
-     - 1.805
-     - 1.785 to 1.821
-     - 1.956
+     - 1.868
+     - 1.547 to 2.189
+     - 1.804
+     - 1.796 to 1.817
+     - 1.959
    * - ``fast_1p32V_m40C``
-     - 1.274
-     - 1.047 to 1.456
-     - 1.233
-     - 1.213 to 1.250
-     - 1.323
+     - 1.277
+     - 1.062 to 1.520
+     - 1.232
+     - 1.223 to 1.246
+     - 1.326
 
 .. end of clock insertion table
 
@@ -480,7 +480,7 @@ worst of the fast corner.
 
 .. port budget table: written by scripts/doc_tables.py from the hand-off views
 
-.. list-table:: Port budgets, with margins of run top-signoff-12
+.. list-table:: Port budgets, with margins of run top-signoff-20
    :header-rows: 1
    :widths: 34 10 16 20 20
 
@@ -492,48 +492,48 @@ worst of the fast corner.
    * - ``cell_data``, ``cell_frame``
      - ``clk``
      - input 3.7
-     - +1.086
-     - +0.111
+     - +1.069
+     - +0.148
    * - ``trig_word``, ``trig_valid``
      - ``clk``
      - output 4.2
-     - +1.606
-     - +0.153
+     - +1.736
+     - +0.170
    * - ``ro_ready``, ``l1a``
      - ``clk``
      - input 3.3
-     - +1.265
-     - +0.207
+     - +1.209
+     - +0.211
    * - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_error``, ``ro_busy``
      - ``clk``
      - output 3.3
-     - +0.980
-     - +0.505
+     - +1.278
+     - +0.508
    * - AXI4-Lite inputs (``s_axi_*``)
      - ``axi_clk``
      - input 7.5
-     - +3.216
-     - +0.708
+     - +3.288
+     - +0.682
    * - AXI4-Lite outputs (``s_axi_*``)
      - ``axi_clk``
      - output 7.5
-     - +6.700
-     - +0.583
+     - +6.654
+     - +0.682
    * - ``test_mode``, ``scan_en``, ``scan_in[14:0]``
      - ``clk``
      - input 3.3
-     - +2.186
-     - +0.190
+     - +2.430
+     - +0.348
    * - ``scan_out[14:0]``
      - ``clk``
      - output 3.3
-     - +1.994
-     - +0.400
+     - +1.942
+     - +0.364
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``axi_clk``
      - input and output 7.5
-     - +6.606
-     - +0.738
+     - +6.608
+     - +0.749
    * - ``rst_n``, ``axi_rst_n``
      -
      - at most 16 ns to the synchronizers
@@ -716,7 +716,7 @@ chain n.
 
 .. scan chain table: written by scripts/doc_tables.py from the top's scan check
 
-.. list-table:: Scan chains of run top-signoff-12
+.. list-table:: Scan chains of run top-signoff-20
    :header-rows: 1
    :widths: 10 12 12 66
 

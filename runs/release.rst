@@ -411,3 +411,33 @@ at fast, insertion 3.705 ns, tile clock pins within 0.080 ns at slow and
 
 ``make views`` on its build passed every read-back (3,684 figures a
 corner within 10 ps); ``make power-slow``: 220.74 mW.
+
+Sign-off of run top-signoff-20. The tile's own sign-off in the run and
+``signoff run --release`` on its build both gave ``SIGNOFF PASS djt_tile:
+30 passed``. The top's figures were recorded by ``signoff run --record``
+on the build, started beside the run's own top sign-off and ``make
+views``:
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    ERROR drc          2 of 3 items passed, 6421 s
+            error run: klayout exited with -9: no output
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, record
+
+The kernel killed the KLayout run of the DRC deck's first extra part for
+lack of memory (``Out of memory: Killed process 884 (klayout.bin)``, 7.2 GB
+resident), with two top sign-offs on the machine at once. The DRC of this
+layout therefore has no verdict. The run's own top sign-off was still in
+its DRC when these records were written, so its verdict is not given
+here; its record check compares with the figures of run top-signoff-17
+and would fail on them in any case. Sign-off figures: setup +0.120 ns at
+slow, hold +0.062 ns at slow and +0.035 ns at fast, port registers within
+0.407 ns of their mean at slow and 0.191 ns at fast, clock pin slew
+43.2 ps at typical, worst load 291 of 300 fF, IR drop 0.17%, power
+232.8 mW at typical.

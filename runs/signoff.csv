@@ -15,16 +15,16 @@ djt_tile,timed_endpoints,21052
 djt_tile,wire_length_um,1.32939e+06
 edinara_djt,bench_cycles_per_crossing,3
 edinara_djt,bench_latency_cycles,13
-edinara_djt,cell_area_um2,476908
+edinara_djt,cell_area_um2,469719
 edinara_djt,core_area_um2,9.75758e+06
 edinara_djt,die_area_um2,9.89675e+06
 edinara_djt,excepted_endpoints,7564
 edinara_djt,exceptions,6
-edinara_djt,hold_slack_ns,0.041966
+edinara_djt,hold_slack_ns,0.035048
 edinara_djt,max_delays_ns,16
 edinara_djt,period_ns,8.316
-edinara_djt,power_mw,233.253
-edinara_djt,setup_slack_ns,0.187289
+edinara_djt,power_mw,232.849
+edinara_djt,setup_slack_ns,0.120113
 edinara_djt,synth_cells,9908
 edinara_djt,timed_endpoints,29147
-edinara_djt,wire_length_um,5.55702e+06
+edinara_djt,wire_length_um,5.56581e+06

@@ -13,57 +13,69 @@ SRAM strip (`edinara_djt`). Configuration is AXI4-Lite.
 
 ![routed top](doc/images/top_routed.png)
 
-*The routed top (run top-signoff-17, commit b2ba238): six tiles along the
+*The routed top (run top-signoff-20, commit d7a9d11): six tiles along the
 south edge, two SRAM columns of back-to-back pairs with the read registers
 in the channels between them, the feeder strip along the north edge and the
 empty northeast keep-out. Drawn by `flow/top/pictures.tcl`.*
 
-Both levels are signed off. Run top-signoff-18, `make -j2 signoff` in a
-clean clone of commit 6ba864f, gave `SIGNOFF PASS` for `djt_tile` and
-`edinara_djt`, and every own check passed. It reused every flow stage of
-run top-signoff-17 by content digest, so its figures are those of run
-top-signoff-17's layout (see Closing runs).
+## Release 1.0
+
+Release 1.0 is the layout of run top-signoff-20: `make -j2 signoff` in a
+clean clone of commit d7a9d11, placed beside a copy of the locked limits,
+on an empty build folder, with an empty HOME and THREADS pinned at 8
+(`runs/release.rst`). The commits after d7a9d11 change no input of the
+flow: they hold the run's records, its recorded figures in
+`runs/signoff.csv` and the documents.
+
+- `djt_tile`: `SIGNOFF PASS`, and `signoff run --release` on the run's
+  build passes (`SIGNOFF PASS djt_tile: 30 passed`).
+- `edinara_djt`: not signed off. The run's own top sign-off was still in its DRC when this release was written; the recording run on the same build (`signoff run --record`, run beside it) passed 30 checks, among them slack, clocks, electrical, lvs, antenna, ir, power, routing and mutants, and failed drc only because KLayout was killed for lack of memory (`klayout exited with -9`, the kernel's out-of-memory kill, with two top sign-offs and the views on the machine at once). The top's DRC therefore has no verdict on this layout, and `signoff run --release` was not run on the top.
+- Own checks: every one passes except `flat_timing`, which fails one figure,
+  the skew over the flops of both clocks at the slow corner: 0.622 ns
+  against 0.6 ns (`skew_all_clocks`, `func` and `shift`). The skew over
+  `clk` is 0.594 ns and passes. The 166 `axi_clk` flops arrive at 2.907 to
+  2.928 ns and the latest `clk` register at 3.529 ns; the ECO's clock trim
+  counts its window on `clk` alone. **Release 1.0 is therefore not fully
+  signed off**: the specification's 0.6 ns over every flop is missed by
+  0.022 ns.
+- `make views` on the run's build passes every read-back.
 
 ## Targets and results
 
-Figures come from run top-signoff-17: `make -j2 signoff THREADS=8` in a
-clean clone of commit b2ba238 placed beside a copy of the locked limits,
-so that the lock check compared them, with the tile's stages reused by
-content digest (their inputs are unchanged since commit 6dde651). Its flow
-took 98 minutes. The tile's figures are those of run tile-signoff-e, which
-the tile's sign-off in run top-signoff-17 reproduced. The top's figures
-were recorded by `signoff run --record` on the same build. Records are in
-`runs/`, the table of runs is `runs/runs.rst`.
+Figures come from run top-signoff-20 (commit d7a9d11, 20:04 on 2026-12-26
+; the flow reached the top's GDS at 01:20 on 2026-12-27, 5 h 16 min, 3 h 11 min of it in the top's routing stage), its top's figures recorded by `signoff run
+--record` on its build. The tile's figures equal run tile-signoff-e's.
+Records are in `runs/`, the table of runs is `runs/runs.rst`.
 
-| target | specification | tile (SIGNOFF PASS) | top (run top-signoff-17) |
+| target | specification | tile (SIGNOFF PASS) | top (run top-signoff-20) |
 |---|---|---|---|
-| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup +0.187 ns (sign-off and flat across the hierarchy) |
+| core clock, slow corner | 120.24 MHz (8.316 ns) | setup +0.237 ns | setup +0.120 ns (sign-off), +0.120 ns flat across the hierarchy |
 | AXI clock | 60.12 MHz, synchronous | -- | met in sign-off |
-| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | +0.159 ns slow, +0.042 ns fast (sign-off); +0.039 ns fast flat |
+| hold, both corners | met | +0.129 ns slow, +0.035 ns fast | +0.062 ns slow, +0.035 ns fast (sign-off); +0.039 ns fast flat |
 | scan shift | 25 MHz | 8 chains flushed on the routed netlist | 16 chains flushed on the routed netlist |
 | throughput | a crossing every 3 cycles | 3.000 cycles per crossing (bench) | same run |
 | latency, slot 2 to sector flag | constant, at most 16 cycles | 13, constant (bench) | same run |
-| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | 0.552 ns slow, 0.296 ns fast |
-| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.64 ns |
-| tile clock pins | within 0.1 ns | -- | 0.058 ns slow, 0.047 ns fast |
-| SRAM clocks early | 0.4 to 0.6 ns | -- | 0.453 to 0.557 ns, all eight |
-| abutment hold (five abutments) | met | -- | at least +0.344 ns (fast, flat) |
-| port registers near the mean | 0.5 ns with macros | 0.183 ns | 0.407 ns slow, 0.193 ns fast |
-| clock pin slew, typical | 150 ps | met | 45.2 ps |
-| slew, capacitance, fanout | Liberty's limits | met | met at every corner (worst slew 0.396 of 0.595 ns on an SRAM data input, worst load 297 of 300 fF) |
-| hold buffers | under 8% of cell area | 0.99% | 7.11% (2,012 cells) |
+| skew over every flop, flat | 0.6 ns | 0.266 ns in the tile | **missed**: 0.622 ns slow over both clocks (0.594 ns over `clk`), 0.325 ns fast |
+| insertion delay, flat | at most 4.6 ns | 1.55 ns in the tile | 3.705 ns |
+| tile clock pins | within 0.1 ns | -- | 0.080 ns slow, 0.061 ns fast |
+| SRAM clocks early | 0.4 to 0.6 ns | -- | 0.411 to 0.535 ns, all eight |
+| abutment hold (five abutments) | met | -- | at least +0.348 ns (fast, flat) |
+| port registers near the mean | 0.5 ns with macros | 0.183 ns | 0.407 ns slow, 0.191 ns fast |
+| clock pin slew, typical | 150 ps | met | 43.2 ps |
+| slew, capacitance, fanout | Liberty's limits | met | met at every corner (worst slew 0.399 of 0.595 ns on an SRAM address input, worst load 291 of 300 fF) |
+| hold buffers | under 8% of cell area | 0.99% | 5.72% (1,594 cells) |
 | tile utilization | 59% | 57.6% | -- |
 | channels between tiles | at most 15 um | -- | 10.08 um |
 | tile pins | east pin on the west pin's layer and track | 176 of 176 pairs | -- |
 | input bus past the SRAM strip | no overflow | -- | 0 on every layer |
-| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.20% on VDD, 0.16% on VSS, fed over the TopMetal2 straps |
-| DRC, LVS, antennas | clean | clean, clean, clean | clean, clean, clean (the SRAMs and tiles are checked as black boxes, the tiles in their own run; the tiles' inputs are protected by diodes that sign-off does not see) |
-| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 23,734 placed, with 2,012 hold cells |
-| power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 233.3 mW in all, 24.4 mW clock, 25.3 mW sequential, 12.4 mW combinational, 171.1 mW in the SRAMs and tiles; slow (run top-signoff-12, `make power-slow`): 219.5 mW |
+| static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.17% on VDD, 0.15% on VSS, fed over the TopMetal2 straps |
+| DRC, LVS, antennas | clean | clean, clean, clean | **DRC not judged** (KLayout killed for memory in the recording run), LVS clean, antennas clean (the SRAMs and tiles are checked as black boxes, the tiles in their own run; the tiles' inputs are protected by diodes that sign-off does not see) |
+| cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 1,594 hold cells and 1,505 ECO cells on the routed top |
+| power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 232.8 mW in all, 24.6 mW clock, 25.2 mW sequential, 12.0 mW combinational, 171.1 mW in the SRAMs and tiles; slow (`make power-slow` on the run's build): 220.74 mW |
 | function | bit-exact with the model | 12 bench runs pass | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20; the three survivors proved equivalent (`make formal`) |
 
 Flat timing figures come from `tests/timing/run.sh` in run
-top-signoff-17, which reads the platform's Liberty (revision 0.1.3) as the
+top-signoff-20, which reads the platform's Liberty (revision 0.1.3) as the
 flow and sign-off do.
 
 The SRAM power rests on the kit's SRAM Liberty models, and each tile counts
@@ -72,40 +84,33 @@ share is an estimate.
 
 ## Closing runs
 
-Run top-signoff-17 built every level from a clean clone of commit
-b2ba238 beside a copy of the locked limits, with the tile's stages reused
-by content digest. The ECO repaired five rounds on the extracted wires
-and stopped at a sixth that changed nothing (`runs/top_closure.rst`). The
-tile was signed off and every own check passed, but the top's sign-off
-failed on its bookkeeping:
+Runs top-signoff-17 and 18 signed off both levels, but on build folders
+that held earlier stages. Two clean builds followed (`runs/release.rst`):
+
+- Run top-signoff-19 (commit cfa8508) repeated run top-signoff-17's layout
+  up to the ECO, signed off the tile, and failed the top's electrical
+  check on one net at 300.7 fF against 300 fF, which the ECO's own
+  extraction had put just under the limit. Its build was lost with the
+  machine. The ECO now also buffers nets within 3% of their capacitance
+  limit (commit d7a9d11).
+- Run top-signoff-20 (commit d7a9d11), on a replacement machine, took a
+  different detailed placement from the same inputs. Detailed placement's
+  `optimize_mirroring` step follows the length of the checkout's path
+  (1,492 or 1,493 mirrored cells from one database), a known fault of the
+  installed OpenROAD (its nets are sorted by wire length alone over a
+  pointer-keyed map). Builds repeat only from paths of the same length on
+  the same machine. On its layout the ECO's trim added 228 cells and its
+  rounds 1,277, ending at setup +0.120 ns and hold +0.035 ns in its own
+  figures; every electrical figure passes, and the flat skew over both
+  clocks misses by 0.022 ns.
 
 ```
-SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
-SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: slack; open: record; not applicable: frozen, rebuilt
+SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (the run's own, and --release)
+ERROR drc          2 of 3 items passed, 6421 s
+        error run: klayout exited with -9: no output
+SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, record   (--record on the run's build)
+flat_timing FAIL: skew_all_clocks 0.622 ns at slow (at most 0.6); every other own check PASS
 ```
-
-Every slack item passed (setup +0.187 ns). Slack failed on the pending
-row of the previous run's setup miss, which sign-off rejects once the item
-passes, and record compared with run top-signoff-12's figures. The top's
-figures were then recorded on the same build (`signoff run --record`,
-`SIGNOFF PASS edinara_djt: 31 passed` with record not compared), and
-commit 6ba864f holds them with the pending list emptied.
-
-Run top-signoff-18 ran `make -j2 signoff THREADS=8` in a clean clone of
-commit 6ba864f beside a copy of the locked limits, on a build folder that
-held run top-signoff-17's stages. No input of the flow differs between
-the two commits, so every stage was found current by content digest (the
-tile's timing views were written again and came out equal), and the run
-signed off both levels and ran every own check on that layout in 70
-minutes:
-
-```
-SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
-SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt
-xcheck, tile_units, scan_tile, scan_top, floorplan_tile, floorplan_top, hold_buffers_tile,
-hold_buffers_top, topmetal2_spacing, launch_resets, flat_timing: PASS
-```
-
 
 ## Status
 
@@ -116,33 +121,41 @@ twelve runs pass with coverage and mutants in CI, including both resets
 ending two to four core cycles apart and a frame in every cycle during
 Level-1 traffic; equivalence proofs of the three surviving mutants; the tile
 unit-count test; the four-state check after reset; the tile with
-`SIGNOFF PASS`, its scan simulation and its timing views, committed in
-`views/` and held equal to the rebuilt ones by signoff's `rebuilt` check;
-the top through its own clock subtrees, global route without overflow,
-detailed route, an ECO on the routed database (clock trim routed on its
-own, SRAM input and driver buffers, timing rounds on the extracted wires
-until one changes nothing) and GDS; the top with `SIGNOFF PASS` (run
-top-signoff-18) and its figures recorded in `runs/signoff.csv`; the
-release bars (`signoff run --release`) on run top-signoff-17's build at
-commit 88b0fab, `SIGNOFF PASS edinara_djt: 32 passed`, and on the tile in
-run top-signoff-12's build; every own check in runs top-signoff-17 and 18.
+`SIGNOFF PASS` from a clean build, `signoff run --release` on it, its scan
+simulation and its timing views, committed in `views/` and held equal to
+the rebuilt ones by signoff's `rebuilt` check; the top from a clean build
+through its own clock subtrees, global route without overflow, detailed
+route, an ECO on the routed database (clock trim from the tile's own clock
+table in every round, SRAM input and driver buffers, timing rounds on the
+extracted wires) and GDS; the top's figures of run top-signoff-20 recorded in `runs/signoff.csv` by a recording run whose only failure is its DRC (killed for memory); the hand-off views written from the
+flat block, with antenna figures on every pin, passing every read-back on
+run top-signoff-20's build; the clock insertion, port budget, scan chain,
+pin and supply tables of the integration notes from run top-signoff-20.
 
 Open:
 
-- `make views` fails one read-back on run top-signoff-17's layout. The
-  fast timing model gives the latest falling-edge insertion of `clk` as
-  0.828 ns against the block's 1.490 ns, because `write_timing_model`
-  leaves out the 0.662 ns inside the tile whose pin sets that figure. The
-  other views pass their read-backs (integration notes, Hand-off views).
-- The clock insertion, port budget and scan chain tables of the
-  integration notes still give run top-signoff-12's figures.
-- The ECO does more than mend the last misses. The clock trim delays the
-  feeder leaves and with them the port budgets' reference register, so
-  829 of the ECO's hold cells go on the cell inputs (1,471 there in all).
-  The hold-cell share is 7.11% against the 8% bound, and the ECO takes
-  about 54 minutes.
-- The slow-corner power (`make power-slow`) was last run on run
-  top-signoff-12.
+- Flat skew over every flop: 0.622 ns at slow against 0.6 ns in run
+  top-signoff-20 (`flat_timing` fails). The clock trim must count the
+  `axi_clk` flops in its window, or the late `clk` registers between the
+  SRAM columns must come earlier at the tree.
+- The top's DRC on release 1.0's layout has no verdict: in the recording
+  run KLayout was killed for lack of memory, and the release run's own top
+  sign-off had not finished its DRC when this release was written. The
+  next step is one top sign-off alone on the machine.
+- `signoff run --release` on the top was not run on run top-signoff-20's
+  build in this release's time: the recording run had to come first, and
+  each top sign-off takes about 70 minutes.
+- The build repeats only from checkouts whose paths have the same length,
+  on the same machine (detailed placement's mirroring step). A trial that
+  left the step out gave one placement from two path lengths; the later
+  stages were not tried that way.
+- The SRAM input drivers and long-net repeaters are still placed by the
+  ECO on the routed database (271 SRAM inputs and 61 long nets in its first
+  round), not at placement or after the tree, so the routed database
+  arrives at -2.886 ns and the ECO takes about three hours.
+- From the fifth ECO round on, each round adds one buffer for a fanout miss
+  that `repair_design` finds again, so the rounds run to their limit of
+  eight (about 12 minutes each).
 
 RTL freeze: the RTL is frozen at commit a77cdc0 (2026-12-25). It last
 changed in commit 5779470, and no RTL change has been made since.
