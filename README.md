@@ -35,16 +35,17 @@ flow: they hold the run's records, its recorded figures in
   against 0.6 ns (`skew_all_clocks`, `func` and `shift`). The skew over
   `clk` is 0.594 ns and passes. The 166 `axi_clk` flops arrive at 2.907 to
   2.928 ns and the latest `clk` register at 3.529 ns; the ECO's clock trim
-  counts its window on `clk` alone. **Release 1.0 is therefore not fully
-  signed off**: the specification's 0.6 ns over every flop is missed by
+  counts its window on `clk` alone. **The top of release 1.0 is therefore
+  not signed off**: the specification's 0.6 ns over every flop is missed by
   0.022 ns.
 - `make views` on the run's build passes every read-back.
 
 ## Targets and results
 
-Figures come from run top-signoff-20 (commit d7a9d11, 20:04 on 2026-12-26
-; the flow reached the top's GDS at 01:20 on 2026-12-27, 5 h 16 min, 3 h 11 min of it in the top's routing stage), its top's figures recorded by `signoff run
---record` on its build. The tile's figures equal run tile-signoff-e's.
+Figures come from run top-signoff-20 (commit d7a9d11, started at 20:04 on
+2026-12-26; the flow reached the top's GDS at 01:20 on 2026-12-27, after
+5 h 16 min, 3 h 11 min of it in the top's routing stage), its top's
+figures recorded by `signoff run --record` on its build. The tile's figures equal run tile-signoff-e's.
 Records are in `runs/`, the table of runs is `runs/runs.rst`.
 
 | target | specification | tile (SIGNOFF PASS) | top (run top-signoff-20) |
