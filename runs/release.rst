@@ -441,3 +441,10 @@ slow, hold +0.062 ns at slow and +0.035 ns at fast, port registers within
 0.407 ns of their mean at slow and 0.191 ns at fast, clock pin slew
 43.2 ps at typical, worst load 291 of 300 fF, IR drop 0.17%, power
 232.8 mW at typical.
+
+The run's own top sign-off then finished at 03:31 on 2026-12-27 (the
+whole ``make -j2 signoff`` 7 h 27 min): ``PASS drc 3 of 3 items passed,
+7241 s``, ``PASS record 17 of 17 items passed``, ``SIGNOFF PASS
+edinara_djt: 32 passed; not applicable: frozen, rebuilt``, with every own
+check passing but ``flat_timing`` (make's status 2 from that check).
+``signoff run --release`` was not run on the top.

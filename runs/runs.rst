@@ -293,7 +293,7 @@ produce the figure.
    * - top-signoff-20
      - d7a9d11 (release 1.0: clean clone beside a copy of the locked limits, empty build folder, empty HOME, eight threads)
      - djt_tile and edinara_djt from an empty build folder
-     - GDS; sign-off of the tile PASS; the top's recording run passed 30 checks and failed drc only (KLayout killed for memory); every own check passes but flat_timing (skew over both clocks 0.622 ns at slow)
+     - GDS; SIGNOFF PASS djt_tile and SIGNOFF PASS edinara_djt in the run's own sign-off (7 h 27 min); the recording run lost its drc to an out-of-memory kill; every own check passes but flat_timing (skew over both clocks 0.622 ns at slow)
      - +0.120 (flat, slow)
      - 0.000
      - +0.039 (flat, fast)

@@ -29,14 +29,19 @@ flow: they hold the run's records, its recorded figures in
 
 - `djt_tile`: `SIGNOFF PASS`, and `signoff run --release` on the run's
   build passes (`SIGNOFF PASS djt_tile: 30 passed`).
-- `edinara_djt`: not signed off. The run's own top sign-off was still in its DRC when this release was written; the recording run on the same build (`signoff run --record`, run beside it) passed 30 checks, among them slack, clocks, electrical, lvs, antenna, ir, power, routing and mutants, and failed drc only because KLayout was killed for lack of memory (`klayout exited with -9`, the kernel's out-of-memory kill, with two top sign-offs and the views on the machine at once). The top's DRC therefore has no verdict on this layout, and `signoff run --release` was not run on the top.
+- `edinara_djt`: `SIGNOFF PASS edinara_djt: 32 passed; not applicable:
+  frozen, rebuilt` in the run's own sign-off (DRC passed in 7,241 s, record
+  passed). The recording run beside it on the same build
+  (`signoff run --record`) lost its DRC to the kernel's out-of-memory kill
+  of KLayout; its other 30 checks passed and its figures are in
+  `runs/signoff.csv`. `signoff run --release` was not run on the top.
 - Own checks: every one passes except `flat_timing`, which fails one figure,
   the skew over the flops of both clocks at the slow corner: 0.622 ns
   against 0.6 ns (`skew_all_clocks`, `func` and `shift`). The skew over
   `clk` is 0.594 ns and passes. The 166 `axi_clk` flops arrive at 2.907 to
   2.928 ns and the latest `clk` register at 3.529 ns; the ECO's clock trim
-  counts its window on `clk` alone. **The top of release 1.0 is therefore
-  not signed off**: the specification's 0.6 ns over every flop is missed by
+  counts its window on `clk` alone. **Release 1.0 therefore misses one
+  target of the specification**: the specification's 0.6 ns over every flop is missed by
   0.022 ns.
 - `make views` on the run's build passes every read-back.
 
@@ -70,7 +75,7 @@ Records are in `runs/`, the table of runs is `runs/runs.rst`.
 | tile pins | east pin on the west pin's layer and track | 176 of 176 pairs | -- |
 | input bus past the SRAM strip | no overflow | -- | 0 on every layer |
 | static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.17% on VDD, 0.15% on VSS, fed over the TopMetal2 straps |
-| DRC, LVS, antennas | clean | clean, clean, clean | **DRC not judged** (KLayout killed for memory in the recording run), LVS clean, antennas clean (the SRAMs and tiles are checked as black boxes, the tiles in their own run; the tiles' inputs are protected by diodes that sign-off does not see) |
+| DRC, LVS, antennas | clean | clean, clean, clean | clean, clean, clean (the run's own sign-off) (the SRAMs and tiles are checked as black boxes, the tiles in their own run; the tiles' inputs are protected by diodes that sign-off does not see) |
 | cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 1,594 hold cells and 1,505 ECO cells on the routed top |
 | power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 232.8 mW in all, 24.6 mW clock, 25.2 mW sequential, 12.0 mW combinational, 171.1 mW in the SRAMs and tiles; slow (`make power-slow` on the run's build): 220.74 mW |
 | function | bit-exact with the model | 12 bench runs pass | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20; the three survivors proved equivalent (`make formal`) |
@@ -107,6 +112,7 @@ that held earlier stages. Two clean builds followed (`runs/release.rst`):
 
 ```
 SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (the run's own, and --release)
+SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt   (the run's own, 03:31 on 2026-12-27)
 ERROR drc          2 of 3 items passed, 6421 s
         error run: klayout exited with -9: no output
 SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, record   (--record on the run's build)
@@ -139,10 +145,6 @@ Open:
   top-signoff-20 (`flat_timing` fails). The clock trim must count the
   `axi_clk` flops in its window, or the late `clk` registers between the
   SRAM columns must come earlier at the tree.
-- The top's DRC on release 1.0's layout has no verdict: in the recording
-  run KLayout was killed for lack of memory, and the release run's own top
-  sign-off had not finished its DRC when this release was written. The
-  next step is one top sign-off alone on the machine.
 - `signoff run --release` on the top was not run on run top-signoff-20's
   build in this release's time: the recording run had to come first, and
   each top sign-off takes about 70 minutes.
