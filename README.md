@@ -134,7 +134,7 @@ the rebuilt ones by signoff's `rebuilt` check; the top from a clean build
 through its own clock subtrees, global route without overflow, detailed
 route, an ECO on the routed database (clock trim from the tile's own clock
 table in every round, SRAM input and driver buffers, timing rounds on the
-extracted wires) and GDS; the top's figures of run top-signoff-20 recorded in `runs/signoff.csv` by a recording run whose only failure is its DRC (killed for memory); the hand-off views written from the
+extracted wires) and GDS; the top with `SIGNOFF PASS` in run top-signoff-20's own sign-off, and its figures recorded in `runs/signoff.csv` by a recording run on the same build (whose DRC was killed for memory); the hand-off views written from the
 flat block, with antenna figures on every pin, passing every read-back on
 run top-signoff-20's build; the clock insertion, port budget, scan chain,
 pin and supply tables of the integration notes from run top-signoff-20.
