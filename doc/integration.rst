@@ -434,7 +434,8 @@ Resets
 ======
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI slave. Both are active low and may be
-asserted and released asynchronously, since the block synchronizes both edges inside. They are
+asserted and released asynchronously, since the block synchronizes both edges inside, provided both
+clocks run for the minimum low time in the table below. They are
 independent, one generator may drive both, and they may end in either order. After either reset the
 slave takes its first access a few ``axi_clk`` cycles after the reset ends, with the exact edges in
 Edinara-DJT interface, section Resets and transfers. The minimum lengths are derived in Edinara-DJT
@@ -449,13 +450,13 @@ specification, section Minimum reset lengths.
      - clears
      - leaves
    * - ``rst_n``
-     - four ``axi_clk`` periods (66.528 ns)
+     - four ``axi_clk`` periods (66.528 ns) with both clocks running
      - the datapath, the slot state, the accept queue, the SRAM write pointer, the counters, the
        bridge and every configuration register in the top and in the tiles. Crossing numbers start
        again at 0, and requests for crossings before the reset are answered as error readouts.
      - the SRAM contents, and the AXI slave, which answers with SLVERR while it sees the core in reset
    * - ``axi_rst_n``
-     - four ``axi_clk`` periods (66.528 ns)
+     - four ``axi_clk`` periods (66.528 ns) with both clocks running
      - the AXI slave, its request register and its core-ready synchronizer, which clears to not ready.
        The slave then takes no access until it has sampled the core's state twice and the bridge
        reports idle.

@@ -387,7 +387,7 @@ Neighbor word
 
 A neighbor word carries the two towers of the sender's column in the current slot. The sender loads
 it at F + 4 (for slot 2), and the receiver captures it at F + 5. Its slot is the receiver's own slot
-one edge earlier.
+one edge earlier. For an idle slot the word is not defined, and the receiver does not use it.
 
 .. list-table::
    :header-rows: 1
@@ -580,14 +580,16 @@ Access rules
 
 The slave handles one access at a time. Its ready outputs are registered. ``s_axi_awready`` and
 ``s_axi_arready`` are high only while the slave is idle, holds no address and sees the core out of
-reset. ``s_axi_wready`` is high while the slave is idle and holds no W, and either holds an AW or sees
-the core out of reset. The AW and W handshakes may complete in either order or at the same edge, and
-the write is formed once both are held. The slave is idle again from the edge of the B or R handshake,
-so the next address handshake can complete one ``axi_clk`` cycle after it. ``bresp`` and ``rresp`` are
-OKAY (``2'b00``) or SLVERR (``2'b10``).
+reset. Outside the core-reset window of section Resets and transfers, ``s_axi_wready`` is high while
+the slave is idle and holds no W, and either holds an AW or sees the core out of reset. The AW and W
+handshakes may complete in either order or at the same edge, and the write is formed once both are
+held. The slave is idle again from the edge of the B or R handshake, so the next address handshake
+can complete one ``axi_clk`` cycle after it. ``bresp`` and ``rresp`` are OKAY (``2'b00``) or SLVERR
+(``2'b10``).
 
 The handshake edge h of a write is the ``axi_clk`` edge of the later of its AW and W handshakes, and
-that of a read is its AR handshake edge.
+that of a read is its AR handshake edge, or, for a read held behind a write, the first ``axi_clk`` edge
+after the write's B handshake.
 
 Response timing
 ---------------
@@ -711,8 +713,10 @@ A core reset acts as follows at the ports:
   sees the core in reset at the ``axi_clk`` edges from A to B - 2. At A it completes every access that
   it has accepted and not answered with SLVERR (a read returns zero). Up to B - 2 it passes no access
   to the core, and an access whose handshake completes gets SLVERR at its handshake edge. The ready
-  outputs are low from just after A to just after B, except ``s_axi_wready`` for a held AW, so the
-  first access after the core reset can complete its handshake at B + 2.
+  outputs are low from just after the first ``axi_clk`` edge after e + 2 to just after B, except
+  ``s_axi_wready`` for a held AW, so the first access after the core reset can complete its handshake
+  at B + 2. A W held without its AW stays held, and the write is formed when its AW is accepted after
+  B.
 - Crossings are numbered again from the first frame after the reset, and the first trigger word is
   that of the first complete crossing.
 
@@ -727,9 +731,11 @@ An AXI reset acts as follows at the ports. Let a be the first ``axi_clk`` edge t
   above, and a read changes nothing. Its response is discarded and never appears on the port. An
   access with only part of its handshakes done is discarded.
 - After the release the slave treats the core as in reset until it has sampled the core's state at
-  two ``axi_clk`` edges, and it takes no access until the bridge is idle. The ready outputs rise at
-  g + 8 at the earliest, so a response to an access from before the reset can never be taken for the
-  response of a new access.
+  two ``axi_clk`` edges, and it takes no access until the bridge is idle. With the core out of reset
+  and the bridge idle, the ready outputs rise at g + 8. When an access passed to the bridge before the
+  reset is then still in progress, they rise at the edge at which its response would have loaded
+  (section Response timing) or at the next ``axi_clk`` edge, and never before g + 8. A response to an
+  access from before the reset therefore can never be taken for the response of a new access.
 
 When both resets are asserted together, both lists apply, whatever the order in which they end, and
 after both have ended every register holds its reset value.

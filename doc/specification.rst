@@ -470,8 +470,10 @@ the AXI reset is always seen.
 Minimum reset lengths
 ---------------------
 
-Both ``rst_n`` and ``axi_rst_n`` must be low for at least four ``axi_clk`` periods (66.528 ns). The
-derivation below counts what each reset must do within that time.
+Both ``rst_n`` and ``axi_rst_n`` must be low for at least four ``axi_clk`` periods (66.528 ns) while
+both clocks run, because the internal resets change only at clock edges. At power-up that time counts
+from the first edges of both clocks. The derivation below counts what each reset must do within that
+time.
 
 For the core reset, let e be the first core edge that samples ``rst_n`` low, and L the number of edges
 that sample it low. The internal reset is asserted after edge e + 1 and released after edge
