@@ -376,7 +376,11 @@ lies on the same layer and track as the west pin that it meets on the next tile.
 The top ties ``nbr_w_in`` of ``u_tile0`` and ``nbr_e_in`` and ``cfg_rsp_in`` of ``u_tile5`` to zero.
 ``cfg_req_in`` of ``u_tile0`` comes from the top's bridge, and its ``cfg_rsp_out`` returns to it.
 
-The outputs are zero after a reset, and ``nbr_w_out`` and ``nbr_e_out`` load at every edge.
+The outputs are zero after a reset, and ``nbr_w_out`` and ``nbr_e_out`` load at every edge. The
+lanes hold their reset values until the cells sampled at the first edge after the reset reach them,
+so the neighbor words loaded at the first three edges that sample ``rst_n`` high are zero (a zero
+cell word does not qualify under the reset configuration), and the fourth carries the slot sampled at
+the first.
 ``tower_out`` loads nine edges after each edge at which ``slot_in`` is sampled as 0, 1 or 2, which
 gives the edges in the table, and holds otherwise. For the slots of a cut crossing its value is not
 defined, and the top does not use it. ``flags_out`` loads only nine edges after ``slot_in`` is sampled
@@ -387,7 +391,8 @@ Neighbor word
 
 A neighbor word carries the two towers of the sender's column in the current slot. The sender loads
 it at F + 4 (for slot 2), and the receiver captures it at F + 5. Its slot is the receiver's own slot
-one edge earlier. For an idle slot the word is not defined, and the receiver does not use it.
+one edge earlier. For an idle slot the word is not defined, except in the first three edges after a
+reset (section Tile ports), and the receiver does not use it.
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,11 @@ command = "tests/tile_units/run.sh"
 says = "TILE ERROR"
 
 [[fault]]
+patch = "tests/faults/lane_input_no_reset.patch"
+command = "tests/tile_units/run.sh"
+says = "TILE ERROR"
+
+[[fault]]
 patch = "tests/faults/floorplan_sram_orientation.patch"
 build = "make tile-place && make tile-views VIEW_STAGE=3_place && make top-floorplan"
 command = "tests/floorplan/check.sh top build/flow/top/results/ihp-sg13g2/edinara_djt/base/2_floorplan.odb"

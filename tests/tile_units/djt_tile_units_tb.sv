@@ -27,6 +27,7 @@ package djt_tile_units_pkg;
     int check_count;
     int error_limit;
     bit reset_seen;
+    bit in_reset;
     logic [63:0] rng_state;
 
     regs_t regs;
@@ -164,6 +165,7 @@ package djt_tile_units_pkg;
       towers_t towers;
       if (!rst_n) begin
         reset_seen = 1'b1;
+        in_reset = 1'b1;
         active = 1'b0;
         regs = regs_reset();
         for (int index = REG_OFFSET; index < NUM_REGS; index++)
@@ -174,6 +176,16 @@ package djt_tile_units_pkg;
       end
       if (reset_seen)
         request_captured[edge_index] = request_in;
+
+      // the lanes hold their reset values for three edges after a reset
+      if (in_reset) begin
+        towers = towers_from_cells('0, regs);
+        for (int e = edge_index; e < edge_index + 3; e++) begin
+          expected_west[e] = column_word(towers, 2 * tile_id, 0);
+          expected_east[e] = column_word(towers, 2 * tile_id + 1, 0);
+        end
+        in_reset = 1'b0;
+      end
 
       // configuration writes reach the tile's stages with the first slot 0 at or after their edge
       if (slot_in == 2'd0 || slot_in == 2'd3)
@@ -614,16 +626,19 @@ module djt_tile_units_tb #(
     while (bench.crossings_complete < crossings)
       wait_edges(1);
 
-    // a reset in mid-traffic restores the reset configuration
-    reset_request = 1'b1;
-    wait_edges(5);
-    reset_request = 1'b0;
-    wait_edges(3);
-    begin
-      int target;
-      target = bench.crossings_complete + 30;
-      while (bench.crossings_complete < target)
-        wait_edges(1);
+    // resets in mid-traffic restore the reset configuration and clear the lanes
+    for (int i = 0; i < 3; i++) begin
+      reset_request = 1'b1;
+      wait_edges(5);
+      reset_request = 1'b0;
+      wait_edges(3);
+      begin
+        int target;
+        target = bench.crossings_complete + 10 + bench.random_range(0, 20);
+        while (bench.crossings_complete < target)
+          wait_edges(1);
+        wait_edges(bench.random_range(0, 2));
+      end
     end
     idle_only = 1'b1;
     wait_edges(20);
