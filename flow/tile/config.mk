@@ -73,6 +73,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/diodes.tcl
 
 # The kit's decap cells break M1.b beside some cells, so the rows are filled
 # with plain fill cells only.

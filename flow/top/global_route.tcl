@@ -27,15 +27,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
-proc add_diode {net x y} {
-  set name "tile_diode_[incr ::tile_diodes]"
+proc add_diode {net x y {prefix tile_diode}} {
+  set name "${prefix}_[incr ::diodes]"
   set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
 }
 
-set ::tile_diodes 0
+set ::diodes 0
 set ::diode_master $diode_master
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "djt_tile"} {
@@ -65,7 +65,48 @@ foreach tile [$block getInsts] {
     }
   }
 }
-puts "tile edges: $::tile_diodes antenna diodes"
+puts "tile edges: $::diodes antenna diodes"
+
+# antenna diodes at the sram inputs
+# An sram's own wire on an input takes up to 41% of the antenna limit, and
+# repair_antennas left some inputs over it. A diode goes in the first row
+# beside each input pin, past the macro's halo. The clock pins are left to
+# the tree's own buffers.
+set sram_diodes 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "djt_tile"} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - round(2 * $dbu) - [$diode_master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + round(2 * $dbu)}]
+    }
+    add_diode $net [$pin xCenter] $y sram_diode
+    incr sram_diodes
+  }
+}
+puts "sram inputs: $sram_diodes antenna diodes"
+
+# only the diodes move, into free sites, since the tree is built
 global_connect
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
