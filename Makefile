@@ -24,7 +24,7 @@ TOP_INPUTS = rtl flow/top
 
 .PHONY: ci bench mutants xcheck tile-units tile-place tile-gds tile-views top-synth top-floorplan \
         top-place top-gds top-route early signoff signoff-views signoff-tile signoff-flow signoff-top \
-        signoff-own formal clean
+        signoff-own signoff-antenna formal clean
 
 # the test command of the README; .ci/run calls it on every landing
 ci:
@@ -144,7 +144,13 @@ signoff-own: signoff-flow
 	scripts/own.sh launch_resets tests/netlist/launch_resets.sh $(TOP_RESULTS)/6_final.odb
 	scripts/own.sh flat_timing tests/timing/run.sh $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb build/timing
 
-signoff: signoff-top signoff-own
+# the strict antenna check after the top's sign-off, whose DRC would
+# share the memory with it
+signoff-antenna: signoff-top signoff-own
+	scripts/own.sh antenna_tile tests/layout/antenna_strict.sh $(TILE_RESULTS)/6_final.gds djt_tile
+	scripts/own.sh antenna_top tests/layout/antenna_strict.sh $(TOP_RESULTS)/6_final.gds edinara_djt
+
+signoff: signoff-top signoff-own signoff-antenna
 	python3 scripts/verdict.py build/signoff/own_checks.txt build/signoff/djt_tile/report.json build/signoff/edinara_djt/report.json
 
 clean:

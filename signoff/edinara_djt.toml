@@ -138,6 +138,12 @@ command = "tests/scan/run.sh tile build/flow/tile/results/ihp-sg13g2/djt_tile/ba
 says = "SCAN FAIL"
 
 [[fault]]
+name = "antenna_long_wire"
+build = "tests/faults/antenna_long_wire.sh"
+command = "tests/layout/antenna_strict.sh build/layout_checks/antenna_fault.gds RM_IHPSG13_1P_512x64_c2_bm_bist"
+says = "ANTENNA FAIL"
+
+[[fault]]
 name = "launch_reset_async"
 build = "openroad -exit -no_init tests/faults/launch_reset_async.tcl"
 command = "tests/netlist/launch_resets.sh build/flow/top/results/ihp-sg13g2/edinara_djt/base/6_final.odb"

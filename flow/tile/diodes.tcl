@@ -5,27 +5,22 @@
 # input pin and beside each gate that the pin's net drives, so that the
 # gate is protected from the first metal on which the top's wire joins it.
 # They go in after the repairs of this stage, which would otherwise count
-# them as loads and could leave them behind a new buffer.
+# them as loads and could leave them behind a new buffer, and the nets of
+# the diodes and of the cells that legalization moves are routed again.
+# This file is sourced inside a proc of the stage, so add_diode reads
+# the shared values from the global namespace.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode_master getWidth]
-set diode_height [$diode_master getHeight]
+set ::core [$block getCoreArea]
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diode_width [$::diode_master getWidth]
+set ::diode_height [$::diode_master getHeight]
 
 global_route -start_incremental
-
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
 
 proc add_diode {net x y} {
   set x [expr {min(max($x, [$::core xMin]), [$::core xMax] - $::diode_width)}]
   set y [expr {min(max($y, [$::core yMin]), [$::core yMax] - $::diode_height)}]
-  set diode [odb::dbInst_create $::block $::diode_master "input_diode_[incr ::input_diodes]"]
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "input_diode_[incr ::input_diodes]"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
@@ -52,10 +47,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "tile inputs: $::input_diodes antenna diodes on $pins input pins"
 
+# Legalization moves the cells next to a diode's target aside. With them
+# held in place, half of the diodes landed over 21 um from their pin or gate.
 global_connect
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_route -end_incremental

@@ -96,17 +96,8 @@ foreach sram [$block getInsts] {
 }
 puts "sram inputs: $sram_diodes antenna diodes"
 
-# only the diodes move, into free sites, since the tree is built
+# Legalization moves the placed cells next to a diode's target aside, so
+# that the diode lands beside its pin.
 global_connect
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
