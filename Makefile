@@ -147,7 +147,7 @@ signoff-own: signoff-flow
 # the strict antenna check after the top's sign-off, whose DRC would
 # share the memory with it
 signoff-antenna: signoff-top signoff-own
-	scripts/own.sh antenna_tile tests/layout/antenna_strict.sh $(TILE_RESULTS)/6_final.gds djt_tile
+	scripts/own.sh antenna_tile tests/layout/antenna_inputs.sh $(TILE_RESULTS)/6_final.gds build/flow/tile_views/djt_tile.lef djt_tile
 	scripts/own.sh antenna_top tests/layout/antenna_strict.sh $(TOP_RESULTS)/6_final.gds edinara_djt
 
 signoff: signoff-top signoff-own signoff-antenna

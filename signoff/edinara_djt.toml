@@ -138,10 +138,11 @@ command = "tests/scan/run.sh tile build/flow/tile/results/ihp-sg13g2/djt_tile/ba
 says = "SCAN FAIL"
 
 [[fault]]
-name = "antenna_long_wire"
-build = "tests/faults/antenna_long_wire.sh"
-command = "tests/layout/antenna_strict.sh build/layout_checks/antenna_fault.gds RM_IHPSG13_1P_512x64_c2_bm_bist"
+name = "tile_diodes_removed"
+build = "tests/faults/tile_diodes_removed.sh"
+command = "tests/layout/antenna_inputs.sh build/flow/tile/results/ihp-sg13g2/djt_tile/base/6_final.gds build/flow/tile_views/djt_tile.lef djt_tile"
 says = "ANTENNA FAIL"
+needs = ["build/flow/tile/results/ihp-sg13g2/djt_tile/base/6_final.gds"]
 
 [[fault]]
 name = "launch_reset_async"
