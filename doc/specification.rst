@@ -538,6 +538,16 @@ SRAM inputs allow 0.595 ns of slew at the slow corner. After routing, every SRAM
 0.4 ns or more gets a buffer beside its pin in the pin channel, which then drives the short wire to
 the pin while the long wire ends at the buffer's input.
 
+The tiles' inputs take long top wires (the input bus runs about 1.2 mm on Metal2 and Metal4), and
+the top's antenna check sees neither the gates nor the wire inside a tile. Each tile input therefore
+has an antenna diode beside its pin and one beside each gate that the pin's net drives, placed in the
+tile's own layout, so that the diode is joined at the pin's layer or below. The SRAMs' own wire on an
+input takes up to 41% of the kit's antenna ratio of 200, so each SRAM signal input except ``A_CLK`` has
+a diode in the first row beside its pin. Both levels are checked on the merged GDS with the kit's
+antenna deck changed to count a diode only from the metal that joins it to the gate. The tile is
+checked with a 2,500 um wire added on the layer of each input pin, and a metal ratio of up to 220 is
+accepted.
+
 A 300 um square keep-out at the northeast corner holds the chip's process and temperature monitor
 and its pad's ESD clamp. It contains no cells, pins, wires or straps.
 

@@ -44,6 +44,7 @@ export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan.tcl
+export POST_TAPCELL_TCL = $(TILE_FLOW_DIR)/diode_reserve.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 
 # placement

@@ -1,54 +1,56 @@
 # antenna diodes at the tile's inputs
 # The tile's abstract carries no antenna areas, so the top's antenna check
 # does not see the gates inside a tile that a top net reaches, and the
-# tile's own check does not see the top's wire. A diode goes beside each
-# input pin and beside each gate that the pin's net drives, so that the
-# gate is protected from the first metal on which the top's wire joins it.
-# They go in after the repairs of this stage, which would otherwise count
-# them as loads and could leave them behind a new buffer, and the nets of
-# the diodes and of the cells that legalization moves are routed again.
-# This file is sourced inside a proc of the stage, so add_diode reads
-# the shared values from the global namespace.
-set block [ord::get_db_block]
-set ::core [$block getCoreArea]
-set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set ::diode_width [$::diode_master getWidth]
-set ::diode_height [$::diode_master getHeight]
+# tile's own check does not see the top's wire. Each input pin's diode
+# stands on its site beside the pin since the floorplan, and is connected
+# here, after this stage's repairs, which would otherwise count it as a load
+# and could leave it behind a new buffer. Each gate on a pin's net also gets
+# a diode beside it, and the nets of the diodes and of the cells that
+# legalization moves are routed again.
+# This file is sourced inside a proc of the stage, so add_diode reads the
+# shared values from the global namespace.
+source $::env(TILE_FLOW_DIR)/diode_sites.tcl
 
-global_route -start_incremental
+set block [ord::get_db_block]
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 proc add_diode {net x y} {
-  set x [expr {min(max($x, [$::core xMin]), [$::core xMax] - $::diode_width)}]
-  set y [expr {min(max($y, [$::core yMin]), [$::core yMax] - $::diode_height)}]
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "input_diode_[incr ::input_diodes]"]
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "gate_diode_[incr ::gate_diodes]"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
 }
 
-set ::input_diodes 0
+global_route -start_incremental
+
+set ::gate_diodes 0
 set pins 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
+set index 0
+foreach site [input_diode_sites] {
+  lassign $site pin x y orient
+  set diode [$block findInst "input_diode_$index"]
+  incr index
+  if {$diode eq "NULL" || [$diode getLocation] ne [list $x $y]} {
+    error "no diode on the site of input $pin"
   }
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set net [[$block findBTerm $pin] getNet]
+  set sinks {}
+  if {$net ne "NULL"} {
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
   if {![llength $sinks]} {
+    odb::dbInst_destroy $diode
     continue
   }
-  set box [$bterm getBBox]
-  add_diode $net [$box xCenter] [$box yCenter]
+  [$diode findITerm A] connect $net
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
     add_diode $net $x $y
   }
   incr pins
 }
-puts "tile inputs: $::input_diodes antenna diodes on $pins input pins"
+puts "tile inputs: $pins pin diodes, $::gate_diodes gate diodes"
 
-# Legalization moves the cells next to a diode's target aside. With them
-# held in place, half of the diodes landed over 21 um from their pin or gate.
 global_connect
 detailed_placement
 check_placement -verbose

@@ -53,14 +53,17 @@ for item in root.iter("item"):
     if gate not in gates or figure > gates[gate][0]:
         gates[gate] = (figure, layer, limit)
 
+accepted = []
 for (location, kind), (figure, layer, limit) in gates.items():
-    if figure > limit:
-        failures.append((figure, f"{kind} ratio {figure:.0f} at {layer} for the gate at {location}, at most {limit:.0f}"))
+    text = f"{kind} ratio {figure:.1f} at {layer} for the gate at {location}, at most {limit:.0f}"
+    (failures if figure > limit else accepted).append((figure, text))
 
 flagged = len(gates)
 print(f"antenna: {flagged} gates at or over a rule's limit, {len(failures)} over the accepted figure, {unparsed} items unparsed")
 for figure, text in sorted(failures, reverse=True)[:20]:
     print(f"  {text}")
+for figure, text in sorted(accepted, reverse=True)[:10]:
+    print(f"  accepted: {text}")
 if failures or unparsed:
     print("ANTENNA FAIL")
     sys.exit(1)
