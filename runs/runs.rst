@@ -310,6 +310,36 @@ produce the figure.
      - 0
      - --
      - -- (hold cells 5.83%)
+   * - tile-antenna-a
+     - f0bfc69 with the global names of 1192316's diodes.tcl (``/work/main``, eight threads)
+     - djt_tile, diodes legalized after the global route stage with the placed cells held
+     - global route; stopped there, the diodes lay a median 21 um from their pins
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - tile-antenna-b
+     - 1192316
+     - djt_tile, diodes legalized with the placed cells free
+     - GDS; the strict antenna check with input wires fails on 57 inputs (worst 4649 at Metal3)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - tile-antenna-c
+     - 307a03a
+     - djt_tile, a diode on a site held beside each input pin from the floorplan, and one beside each gate on its net
+     - GDS; sign-off passes every check but record (wire length 2.15% over the recorded figure); the strict antenna check with input wires passes
+     - +0.248 (sign-off, slow)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0
+     - 0
+     - 439,555
 
 Records
 -------
@@ -328,3 +358,5 @@ Records
   of release 1.0.
 - ``top_clock_late_end.rst``: where the top's latest registers lie on run
   top-signoff-20's routed block, and a tree trial on the gated branches.
+- ``antenna_diodes.rst``: the antenna faults of the merged GDS, the strict
+  antenna check, and the diodes at the tiles' and the SRAMs' inputs.

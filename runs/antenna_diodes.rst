@@ -1,0 +1,102 @@
+Antenna diodes at the macro inputs
+==================================
+
+The GDS of commit 2b302b1, built from a clean checkout, breaks the kit's
+antenna rule on 16 nets when the metal and the gates inside the macros are
+counted and a diode or driver counts only from the metal that joins it.
+The worst are inputs of ``u_tile0`` (``cell_in[85]``: 2224 on Metal2,
+``cfg_req_in[45]``: 1112 on Metal4) and ``u_tile5`` (``cell_in[229]``:
+1088 on Metal4), against 200. These figures were measured outside this
+project's runs and were not repeated here, since no build of that commit
+was kept. Sign-off's antenna check passed on that layout: the kit's deck
+counts a diode that only a higher metal joins, and ``check_antennas`` sees
+no gate or wire inside a tile or SRAM.
+
+The top placed a diode at the tile's north edge above each tile input, but
+the tile's own gates behind its pins had none, and the top's diode was not
+always joined at the layer at which the top's wire reached the pin. The
+SRAMs' inputs had none, and an SRAM's own wire takes up to 41% of the
+ratio.
+
+Check
+-----
+
+``tests/layout/antenna_strict.sh`` runs the kit's ``antenna.drc`` with the
+diode flag off and each layer's share of the ratio dropped once a diode is
+joined below or on that layer, on the merged GDS. It fails on a metal
+ratio over 220, a via ratio over 20, an item of any other rule, an
+unparsed item or a missing report. ``tests/layout/antenna_inputs.sh``
+first adds a 2,500 um wire on the layer of each input pin of the tile,
+running out from the die edge, which is the lowest layer on which a top
+wire can join the pin. Both run in ``make signoff`` after the top's
+sign-off (``antenna_tile``, ``antenna_top``). The planted fault
+``tile_diodes_removed`` deletes the routed tile's 1,009 diodes, and the
+check then fails (ratio up to 4724 at Metal3, run tile-antenna-c's GDS).
+
+Tile runs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - diodes at the input pins
+     - distance to pin or gate (median, 90%, most)
+     - check with input wires
+   * - tile-antenna-a
+     - placed after the global route stage's repairs at the pin and at
+       each gate on its net, legalized with the placed cells held
+     - 21.2, 45.7, 67.9 um
+     - not run (stopped after global route)
+   * - tile-antenna-b
+     - as a, with the placed cells free to move
+     - 21.2, 45.8, 67.9 um
+     - fails: 57 inputs (114 gate polygons), worst 4649 at Metal3
+   * - tile-antenna-c
+     - one diode a pin on a site held beside the pin from the floorplan,
+       connected after the repairs; gate diodes as in b
+     - pin diodes on their sites; all 941 diodes 7.2, 52.3, 90.8 um
+     - passes: two gate polygons of the tile's own wire at 201.7 (Metal3),
+       none over 220
+
+In runs a and b the rows beside the north pins were full of the port
+buffers and the ``cell_q`` flops, so the legalizer put the diodes where
+free sites were, and the router joined many of them to the pin only on
+Metal3 or Metal4. Holding the placed cells or freeing them made no
+difference, since legalization does not push cells aside. The north pins'
+pitch (1.44 um) equals the diode's width, so run c holds a row of diode
+sites under them from the floorplan on (``flow/tile/diode_reserve.tcl``)
+and beside the west and east pins, and connects each diode once the input
+nets are final (``flow/tile/diodes.tcl``): 447 pin diodes and 494 gate
+diodes. ``test_mode`` drives nothing, so its diode is removed.
+
+Run tile-antenna-c, commit 307a03a, flow in ``/work/main``, eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release 1.0, run tile-signoff-e)
+     - run tile-antenna-c
+   * - setup slack, slow (sign-off)
+     - +0.237 ns
+     - +0.248 ns
+   * - hold slack, fast (sign-off)
+     - +0.035 ns
+     - +0.045 ns
+   * - cell area
+     - 432,655 um2
+     - 439,555 um2
+   * - utilization (own floorplan check)
+     - 57.6%
+     - 58.6% (limit 59%)
+   * - wire length (sign-off)
+     - 1,329,400 um
+     - 1,358,000 um
+   * - hold cells
+     - 0.99%
+     - 1.46%
+
+The tile's first sign-off on this build passed every check but
+``record``, whose wire length lay 2.15% above the recorded figure, by the
+diodes' wires.
