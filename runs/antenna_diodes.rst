@@ -100,3 +100,33 @@ Run tile-antenna-c, commit 307a03a, flow in ``/work/main``, eight threads:
 The tile's first sign-off on this build passed every check but
 ``record``, whose wire length lay 2.15% above the recorded figure, by the
 diodes' wires.
+
+Top trial
+---------
+
+Run top-antenna-trial built the top in a clone of commit f0bfc69 with
+the diode legalization of commit 1192316, whose top flow files later
+commits leave unchanged, on eight threads and an empty build folder. Up to global route it
+used the committed tile views of release 1.0, since the tile of run
+tile-antenna-c was not built yet; from detailed routing on it used that
+tile's views, clock tables and GDS. Its figures therefore rest on a top
+placement and tree timed on the earlier tile's Liberty, and it is not a
+clean build of any commit.
+
+Before global route the top placed 2,412 diodes at the tiles' edges (the
+existing rule) and 2,264 beside the SRAMs' signal inputs; legalization
+moved the cells by 59,298 um in all (at most 54.2 um). Global route had
+no overflow, and its antenna repair added 98 diodes in three rounds. On
+the final layout 1,910 SRAM diodes stand on their pin's net, a median
+11.6 um from the pin (at most 26.6 um); the other 354 stayed on the
+driver's side of a buffer that the ECO put beside the pin. The ECO took
+four rounds and ended at setup +0.269 ns (slow) and hold +0.035 ns (fast)
+in its own figures, and the flow took 90 minutes from synthesis to GDS.
+
+The strict antenna count of the merged GDS passes: two gate polygons at
+201.7 on Metal3, inside the tile's own wire, and none over 220
+(``tests/layout/antenna_strict.sh``, 28 minutes). The own checks that
+were run on the trial's layout pass: floorplan and scan targets, hold
+cells (5.04% of the cell area, limit 8%), TopMetal2 spacing, launch-register
+resets, and the scan shift simulation of its 16 chains (24,341 flops).
+Flat timing was not run.

@@ -26,8 +26,9 @@ on an empty build folder, with an empty HOME and THREADS pinned at 8
 (`runs/release.rst`). The commits from d7a9d11 to 18a6fd4 change no input
 of the flow: they hold the run's records, its recorded figures in
 `runs/signoff.csv` and the documents. Later commits change the clock trim
-and the ECO's rounds (run top-signoff-21, below), so release 1.0 is
-rebuilt from commit d7a9d11.
+and the ECO's rounds (run top-signoff-21, below) and add antenna diodes at
+the tiles' and the SRAMs' inputs (commits f0bfc69 to 307a03a), so release
+1.0 is rebuilt from commit d7a9d11.
 
 - `djt_tile`: `SIGNOFF PASS`, and `signoff run --release` on the run's
   build passes (`SIGNOFF PASS djt_tile: 30 passed`).
@@ -168,6 +169,14 @@ pin and supply tables of the integration notes from run top-signoff-20.
 
 Open:
 
+- Antennas of the top (`antenna_top` in `signoff/pending`): the top has
+  not been built from a clean checkout with the input diodes of the tile
+  (run tile-antenna-c, `SIGNOFF PASS` with the release bars) and of the
+  SRAMs, nor signed off. A trial top (run top-antenna-trial, placed on the
+  earlier tile's Liberty and routed with run tile-antenna-c's views and
+  GDS) passes the strict antenna count of its merged GDS (worst 201.7,
+  inside the tile's own wire) and the own checks that were run on it
+  (`runs/antenna_diodes.rst`).
 - Flat skew over every flop: 0.622 ns at slow in release 1.0 (run
   top-signoff-20) and 0.604 ns in run top-signoff-21, against 0.6 ns
   (`flat_timing` fails; `signoff/pending`). The trim's at-least rule
