@@ -129,4 +129,31 @@ The strict antenna count of the merged GDS passes: two gate polygons at
 were run on the trial's layout pass: floorplan and scan targets, hold
 cells (5.04% of the cell area, limit 8%), TopMetal2 spacing, launch-register
 resets, and the scan shift simulation of its 16 chains (24,341 flops).
-Flat timing was not run.
+Flat timing across the hierarchy (``tests/timing/run.sh``) passes every
+figure in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, func
+     - slow
+     - fast
+   * - setup
+     - +0.269 ns
+     - +5.073 ns
+   * - hold
+     - +0.132 ns
+     - +0.035 ns
+   * - skew over both clocks (at most 0.6 ns)
+     - 0.562 ns
+     - 0.294 ns
+   * - insertion of clk (at most 4.6 ns)
+     - 3.642 ns
+     - 1.609 ns
+   * - spread of the six tile clock pins (at most 0.1 ns)
+     - 0.060 ns
+     - 0.049 ns
+
+This is the first layout on which the clock trim's at-least rule (commit
+690528a) and the ECO's antenna loop on ``check_antennas`` (commit
+749da3c) were built; its skew is not a result of a clean build.

@@ -343,10 +343,10 @@ produce the figure.
    * - top-antenna-trial
      - f0bfc69 with 1192316's top flow (clone in ``/var/cache``, eight threads, empty build folder)
      - edinara_djt placed on release 1.0's tile views, routed with run tile-antenna-c's views and GDS
-     - GDS; strict antenna count of the merged GDS passes (worst 201.7); floorplan, hold-cell, TopMetal2, reset and scan own checks pass; not a clean build
-     - +0.269 (ECO, slow)
-     - --
-     - +0.035 (ECO, fast)
+     - GDS; strict antenna count of the merged GDS passes (worst 201.7); floorplan, hold-cell, TopMetal2, reset, scan and flat timing own checks pass (skew over both clocks 0.562 ns at slow); not a clean build
+     - +0.269 (flat, slow)
+     - 0.000
+     - +0.035 (flat, fast)
      - 0
      - --
      - -- (hold cells 5.04%)

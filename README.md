@@ -134,7 +134,9 @@ that held earlier stages. Two clean builds followed (`runs/release.rst`):
   sign-off with the release bars; the top's sign-off was stopped at its
   start, since it takes about two hours. The trim now gives such a leaf
   the smallest cell (commit 690528a), which put the skew at 0.572 ns on a
-  copy of run 21's routed database; no run has built it yet.
+  copy of run 21's routed database. The trial top of run
+  top-antenna-trial, which is not a clean build, is the first layout built
+  with it (flat skew 0.562 ns, tile pins within 0.060 ns).
 
 ```
 SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (the run's own, and --release)
@@ -182,7 +184,9 @@ Open:
   (`flat_timing` fails; `signoff/pending`). The trim's at-least rule
   (commit 690528a) has been tried only on a copy of run 21's routed
   database, where flat timing gave 0.572 ns and every other figure but
-  the tile pins passed. The late end is set by the gated branches of the
+  the tile pins passed, and on the trial top of run top-antenna-trial,
+  where flat timing passed every figure (0.562 ns over both clocks, tile
+  pins within 0.060 ns) but which is not a clean build. The late end is set by the gated branches of the
   read registers, the readout buffer and the configuration registers
   (`runs/top_clock_late_end.rst`), which the tree builder balances without
   their gates' own delay of 0.5 ns.
@@ -204,7 +208,9 @@ Open:
   arrives at -2.886 ns and the ECO takes about two and a half hours.
 - Each ECO round of run top-signoff-21 routed four times, because the
   antenna loop's `repair_antennas` returned true with no violation found.
-  The loop now asks `check_antennas` instead; no run has used it yet.
+  The loop now asks `check_antennas` instead; only the trial top of run
+  top-antenna-trial has used it (four rounds, 54 minutes of routing stage
+  with the detailed route).
 
 RTL freeze: the RTL is frozen at commit a77cdc0 (2026-12-25). It last
 changed in commit 5779470, and no RTL change has been made since.
