@@ -157,3 +157,21 @@ figure in both modes:
 This is the first layout on which the clock trim's at-least rule (commit
 690528a) and the ECO's antenna loop on ``check_antennas`` (commit
 749da3c) were built; its skew is not a result of a clean build.
+
+``signoff run signoff/edinara_djt.toml`` on the trial's build (the tile's
+build and sign-off report copied in from run tile-antenna-c) gave
+``SIGNOFF FAIL edinara_djt (not signed off): 28 passed; failed: lvs,
+levels, record``. Among the 28 are antenna, drc (9,825 s), electrical,
+slack (setup +0.269 ns, hold +0.030 ns), gatesim, ir, routing, mutants and
+faults (9 of 9, with ``lane_input_no_reset`` and ``tile_diodes_removed``).
+The three failures come from the trial's set-up, not from the layout:
+
+- ``lvs`` stopped because the tile's sign-off report was copied in only
+  after the run had started; it passed in a run of its own (``--only
+  lvs``, 11 of 11 items).
+- ``levels``: no run of its own had judged the tile GDS at the trial's
+  path, since the tile was signed off in the main checkout.
+- ``record``: power 72.5 mW against 232.85 mW, since the power check ran
+  before the tile's report (26 to 27 mW a tile) was in the build; cell
+  area 480,360 um2 against 469,719 um2 (+2.3%, the 4,676 diodes of the
+  top, about 25,400 um2); 7,568 excepted endpoints against 7,564.

@@ -343,7 +343,7 @@ produce the figure.
    * - top-antenna-trial
      - f0bfc69 with 1192316's top flow (clone in ``/var/cache``, eight threads, empty build folder)
      - edinara_djt placed on release 1.0's tile views, routed with run tile-antenna-c's views and GDS
-     - GDS; strict antenna count of the merged GDS passes (worst 201.7); floorplan, hold-cell, TopMetal2, reset, scan and flat timing own checks pass (skew over both clocks 0.562 ns at slow); not a clean build
+     - GDS; strict antenna count of the merged GDS passes (worst 201.7); floorplan, hold-cell, TopMetal2, reset, scan and flat timing own checks pass (skew over both clocks 0.562 ns at slow); sign-off 28 passed, lvs, levels and record failed by the trial's set-up (lvs passed alone); not a clean build
      - +0.269 (flat, slow)
      - 0.000
      - +0.035 (flat, fast)

@@ -177,7 +177,10 @@ Open:
   SRAMs, nor signed off. A trial top (run top-antenna-trial, placed on the
   earlier tile's Liberty and routed with run tile-antenna-c's views and
   GDS) passes the strict antenna count of its merged GDS (worst 201.7,
-  inside the tile's own wire) and the own checks that were run on it
+  inside the tile's own wire) and the own checks that were run on it,
+  flat timing included. Its sign-off passed 28 checks (drc, antenna,
+  slack, electrical and faults among them) and failed lvs, levels and
+  record for reasons of the trial's set-up; lvs passed in a run of its own
   (`runs/antenna_diodes.rst`).
 - Flat skew over every flop: 0.622 ns at slow in release 1.0 (run
   top-signoff-20) and 0.604 ns in run top-signoff-21, against 0.6 ns
