@@ -491,11 +491,13 @@ report_tree $clk_registers $axi_registers $tile_clock_pins $tile_delay
 # 0.05 to 0.35 ns depending on the branch, most in the feeder strip. The
 # tree is routed globally once, each clock pin is measured on those wires,
 # and the difference from the estimate is added to every later query of that
-# pin while the balance is made a second time on estimated wires.
+# pin while the balance is made a second time on estimated wires. This route
+# only measures the clock wires, so a few congested routing cells are let
+# stand here; the global route stage stops on any overflow.
 detailed_placement
 set_routing_layers -clock Metal4-Metal5
 pin_access
-global_route -congestion_iterations 30
+global_route -congestion_iterations 100 -allow_congestion -verbose
 estimate_parasitics -global_routing
 set measured {}
 foreach branch [tree_branches $clk_net] {
