@@ -175,3 +175,124 @@ The three failures come from the trial's set-up, not from the layout:
   before the tile's report (26 to 27 mW a tile) was in the build; cell
   area 480,360 um2 against 469,719 um2 (+2.3%, the 4,676 diodes of the
   top, about 25,400 um2); 7,568 excepted endpoints against 7,564.
+
+Clean builds
+------------
+
+Run top-signoff-22 ran ``make -j2 signoff THREADS=8`` on commit 3df1518
+in a clean clone at ``/work/rel1``, a path of the same length as
+``/work/main`` where run tile-antenna-c ran, on an empty build folder and
+with an empty HOME. The tile reached its views in 27 minutes. Its
+databases from synthesis to the routed and final ones equal run
+tile-antenna-c's (the global route stage's digest differs, with every
+figure of its log equal), and its four views equal the committed ones
+byte for byte. Its sign-off passed::
+
+    PASS  drc          3 of 3 items passed, 1105 s
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults
+
+The top is now placed on the tile's own views, whose input pins load
+22.3 fF at the median at the slow corner in its Liberty (5.4 fF in the
+views before the diodes), since the diodes and their wires stand behind
+each pin.
+Repair after placement therefore inserted 1,692 buffers in 1,367 nets,
+against 569 in 401 in run top-antenna-trial; 986 of them drive tile
+inputs (176 in the trial), most in the feeder strip.
+
+The clock tree stage stopped: the global route that measures the clock
+wires for the balance's second pass ended with ``[ERROR GRT-0116] Global
+routing finished with congestion`` after 30 rounds. That route only
+serves the measurement, so it now runs 100 rounds, lets congestion stand
+and prints its table (commit 88a1657). Run top-signoff-23 continued in
+the same clone and build folder from the placed top. The measurement
+route left 12 routing cells over (Metal5 10, Metal3 2) after 23 minutes,
+and the tree came out at a skew of 1.098 ns at slow (registers 2.836 to
+3.934 ns), against 0.726 ns in the trial. The global route stage then
+stopped::
+
+    Metal3          625973        163838           26.17%             1 /  0 /  3
+    Metal4          855629        296347           34.63%             0 /  1 /  1
+    Metal5         1052350        189000           17.96%             1 /  0 / 13
+    Total          2886461        776108           26.89%             2 /  1 / 17
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing routing cell lies in the read channel between
+``u_sram5`` and ``u_sram6`` (y 1864.4 to 1946.7 um) or at its ends by the
+east SRAM column's edges (x 2584.8 to 2599.2, 2628.0 to 2635.2 and 3340.8
+to 3348.0 um), one track over in each. Its nets are the SRAMs' read data,
+their write data from the south and the read registers' clock leaves.
+Metal5 carries no cell pins and runs at 18% of its capacity. The global
+route stage alone, on run 23's clock tree database with Metal5 holding
+back 10% of its tracks instead of 15%, ended with no overflow after 14
+extra rounds (run top-grt-metal5), so the flow now holds back 10% on
+Metal5 from the floorplan on (commit c901aa7).
+
+Run top-signoff-24 ran ``make -j2 signoff THREADS=8`` on commit c901aa7
+in the same way, in a new clone at ``/work/rel1`` on an empty build
+folder. The tile repeated run 22's, with its databases and views equal.
+The top reached its GDS 91 minutes after its synthesis began. The
+measuring route of the clock tree ended without overflow after 12 extra
+rounds, and the tree came out at a skew of 0.687 ns at slow before the
+ECO. The global route stage had no overflow on any layer::
+
+    Metal4          855629        298745           34.92%             0 /  0 /  0
+    Metal5         1128854        186118           16.49%             0 /  0 /  0
+    Total          2962965        763604           25.77%             0 /  0 /  0
+
+The ECO added 198 cells in its clock trim and ended after four rounds
+(995, 1,016, 30 and 2 cells), the last of which changed nothing for
+setup or hold::
+
+    eco before slow: setup -1.033 ns, hold 0.094 ns
+    clocks trimmed slow: top registers 2.904 to 3.445 ns, mean 3.060, farthest from it 0.386; axi_clk registers 2.901 to 2.917; tiles 3.117 to 3.441 (pins within 0.078); skew 0.544
+    eco after slow: setup 0.113 ns, hold 0.060 ns
+    eco after fast: setup 2.850 ns, hold 0.034 ns
+
+Every own check of ``make signoff`` passed on this build: the four-state
+check, the tile unit counts, the scan shift simulation (8 chains and
+3,429 flops in the tile, 16 chains and 24,341 flops at the top), both
+floorplan checks, the hold cells (1.46% of the tile's cell area, 7.04%
+of the top's with 2,078 cells, limit 8%), TopMetal2 spacing, the launch
+registers' resets and flat timing. The strict antenna count of the tile
+with its input wires passed (``antenna_tile``)::
+
+    antenna: 2 gates at or over a rule's limit, 0 over the accepted figure, 0 items unparsed
+      accepted: metal ratio 201.7 at Metal3 for the gate at (360.75, 746.72), at most 220
+    ANTENNA PASS
+
+Flat timing across the hierarchy, in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, func
+     - slow
+     - fast
+   * - setup
+     - +0.113 ns
+     - +5.015 ns
+   * - hold
+     - +0.060 ns
+     - +0.035 ns
+   * - skew over both clocks (at most 0.6 ns)
+     - 0.569 ns
+     - 0.363 ns
+   * - insertion of clk (at most 4.6 ns)
+     - 3.860 ns
+     - 1.769 ns
+   * - spread of the six tile clock pins (at most 0.1 ns)
+     - 0.079 ns
+     - 0.052 ns
+
+The top's sign-off started with the own checks and was stopped at its
+start, since its DRC alone takes about two hours and the session could
+not hold it. The top of this build therefore has no sign-off verdict,
+and its figures are not recorded in ``runs/signoff.csv``. Its cell area
+(482,255 um2 by the hold-cell check) lies 2.7% over the recorded 469,719
+um2, so its first sign-off will fail ``record`` until the figures are
+recorded with ``--record``.
+The strict count of the top's merged GDS (``antenna_top``) started at
+11:02 and had not ended after 31 minutes, when the session's runs were
+stopped; it has no result on this build.

@@ -350,6 +350,46 @@ produce the figure.
      - 0
      - --
      - -- (hold cells 5.04%)
+   * - top-signoff-22
+     - 3df1518 (clean clone in ``/work/rel1``, empty build folder, empty HOME, eight threads)
+     - both levels, ``make -j2 signoff``
+     - djt_tile: GDS and SIGNOFF PASS (30 passed, record and rebuilt included), every routed database and view equal to run tile-antenna-c's; edinara_djt stopped in the clock tree stage: the route that measures the clock wires ended with congestion (GRT-0116)
+     - +0.248 (tile, sign-off, slow)
+     - 0
+     - +0.045 (tile, sign-off, fast)
+     - top: stopped
+     - --
+     - 439,555 (tile)
+   * - top-signoff-23
+     - 88a1657 (run 22's clone and build folder; tile and top placement reused)
+     - edinara_djt from the clock tree stage
+     - global route stopped: 17 routing cells one track over (GRT-0116), in the read channel of the east SRAM column
+     - --
+     - --
+     - --
+     - 17 (Metal5 13, Metal3 3, Metal4 1)
+     - --
+     - --
+   * - top-grt-metal5
+     - 88a1657 with Metal5 held back by 10% (scratch folder, run 23's clock tree database)
+     - edinara_djt, global route stage alone
+     - global route: no overflow after 14 extra rounds
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - top-signoff-24
+     - c901aa7 (clean clone in ``/work/rel1``, empty build folder, empty HOME, eight threads)
+     - both levels, ``make -j2 signoff``
+     - GDS of both levels (top flow 91 minutes, ECO in four rounds); every own check passes, flat timing and the tile's strict antenna count included; the top's strict antenna count did not end, and the top's sign-off was stopped at its start, for want of session time
+     - +0.113 (flat, slow)
+     - 0.000
+     - +0.035 (flat, fast)
+     - 0
+     - --
+     - 482,255 (hold cells 7.04%)
 
 Records
 -------

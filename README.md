@@ -13,57 +13,79 @@ SRAM strip (`edinara_djt`). Configuration is AXI4-Lite.
 
 ![routed top](doc/images/top_routed.png)
 
-*The routed top (run top-signoff-20, commit d7a9d11): six tiles along the
-south edge, two SRAM columns of back-to-back pairs with the read registers
-in the channels between them, the feeder strip along the north edge and the
-empty northeast keep-out. Drawn by `flow/top/pictures.tcl`.*
+*The routed top of run top-signoff-24 (commit c901aa7, the current
+flow): six tiles along the south edge, two SRAM columns of back-to-back
+pairs with the read registers in the channels between them, the feeder
+strip along the north edge and the empty northeast keep-out. Drawn by
+`flow/top/pictures.tcl`.*
 
 ## Release 1.0
 
-Release 1.0 is the layout of run top-signoff-20: `make -j2 signoff` in a
-clean clone of commit d7a9d11, placed beside a copy of the locked limits,
-on an empty build folder, with an empty HOME and THREADS pinned at 8
-(`runs/release.rst`). The commits from d7a9d11 to 18a6fd4 change no input
-of the flow: they hold the run's records, its recorded figures in
-`runs/signoff.csv` and the documents. Later commits change the clock trim
-and the ECO's rounds (run top-signoff-21, below) and add antenna diodes at
-the tiles' and the SRAMs' inputs (commits f0bfc69 to 307a03a), so release
-1.0 is rebuilt from commit d7a9d11.
+Release 1.0 is the layout handed off today. It is the layout of run
+top-signoff-20, `make -j2 signoff` in a clean clone of commit d7a9d11,
+placed beside a copy of the locked limits, on an empty build folder, with
+an empty HOME and THREADS pinned at 8 (`runs/release.rst`). Later commits
+change the clock trim, the ECO's rounds, the antenna diodes and the top's
+routing settings, so release 1.0 is rebuilt from commit d7a9d11.
 
-- `djt_tile`: `SIGNOFF PASS`, and `signoff run --release` on the run's
-  build passes (`SIGNOFF PASS djt_tile: 30 passed`).
+- `djt_tile`: `SIGNOFF PASS`, with and without the release bars.
 - `edinara_djt`: `SIGNOFF PASS edinara_djt: 32 passed; not applicable:
-  frozen, rebuilt` in the run's own sign-off (DRC passed in 7,241 s, record
-  passed). The recording run beside it on the same build
-  (`signoff run --record`) lost its DRC to the kernel's out-of-memory kill
-  of KLayout; its other 30 checks passed and its figures are in
-  `runs/signoff.csv`. `signoff run --release` was not run on the top.
-- Own checks: every one passes except `flat_timing`, which fails one figure,
-  the skew over the flops of both clocks at the slow corner: 0.622 ns
-  against 0.6 ns (`skew_all_clocks`, `func` and `shift`). The skew over
-  `clk` is 0.594 ns and passes. The 166 `axi_clk` flops arrive at 2.907 to
-  2.928 ns and the latest `clk` register at 3.529 ns; the ECO's clock trim
-  counted its window on `clk` alone. **Release 1.0 therefore misses one
-  target of the specification**: the specification's 0.6 ns over every flop is missed by
-  0.022 ns, and the miss stands in `signoff/pending`.
+  frozen, rebuilt` in the run's own sign-off. Its figures in
+  `runs/signoff.csv` come from a recording run on the same build, whose
+  DRC was killed for lack of memory and whose other 30 checks passed.
+  `signoff run --release` was not run on the top.
+- Own checks: every one passes except `flat_timing`. The skew over the
+  flops of both clocks at the slow corner is 0.622 ns against the
+  specification's 0.6 ns. **Release 1.0 misses this target** (`flat_timing`
+  in `signoff/pending`).
 - `make views` on the run's build passes every read-back.
-- Antennas: sign-off's antenna check passes, but it sees no gate or wire
-  inside a tile or SRAM, and the kit's deck counts a diode that only a
-  higher metal joins. Counted on the merged GDS with a diode joined only
-  by the metal below or on the layer, the layout built from commit 2b302b1
-  (run top-signoff-21's flow, with release 1.0's diodes) breaks the kit's
-  limit of 200 on 16 nets, worst 2224 on Metal2 at `u_tile0/cell_in[85]`.
-  That figure was measured outside this project's runs; release 1.0's own
-  layout has the same diodes and was not measured. **Release 1.0
-  therefore misses the antenna rule** (`antenna_top` in
-  `signoff/pending`).
+- **Release 1.0 misses the antenna rule.** Its tiles have no diode that
+  the metal at their input pins joins, and its SRAM inputs have none.
+  Sign-off's antenna check passes on it, since that check sees no gate or
+  wire inside a tile or SRAM. The strict count of the merged GDS
+  (`antenna_top`) was not run on release 1.0. On the layout of commit
+  2b302b1, which has the same diodes, it found 16 nets over the kit's
+  limit of 200, worst 2224 on Metal2 at `u_tile0/cell_in[85]`; that figure
+  was measured outside this project's runs.
 
-## Targets and results
+## Build of the current flow
+
+The current flow places an antenna diode on a site held beside each tile
+input pin and one beside each gate on the pin's net, and a diode beside
+each SRAM signal input but `A_CLK` (`runs/antenna_diodes.rst`). Its top
+has been built to GDS from a clean checkout (run top-signoff-24) but not
+yet signed off, and `antenna_top` stays in `signoff/pending`.
+
+- `djt_tile`: `SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen,
+  macros, levels, faults` in run top-signoff-22 (commit 3df1518, clean
+  clone, empty build folder). Every routed database and view equals run
+  tile-antenna-c's, whose strict antenna count with a 2,500 um wire on
+  each input passes (worst metal ratio 201.7, at most 220 accepted).
+- `edinara_djt`: runs top-signoff-22 and 23 stopped in the clock tree and
+  global route stages on congestion in the read channel of the east SRAM
+  column, after the tile's diodes raised the load of its input pins and
+  with it the repair buffers at the top. The measuring route of the clock
+  tree no longer stops on congestion (commit 88a1657), and Metal5 holds
+  back 10% of its tracks instead of 15% (commit c901aa7).
+- Run top-signoff-24 (commit c901aa7, clean clone, empty build folder)
+  built both levels to GDS, the top in 91 minutes with an ECO of four
+  rounds. Every own check of `make signoff` passes on it: flat timing
+  (setup +0.113 ns at slow, hold +0.035 ns at fast, skew over both clocks
+  0.569 ns, tile clock pins within 0.079 ns), hold cells at 7.04% of the
+  top's cell area, scan, floorplan, TopMetal2 and reset checks, and the
+  tile's strict antenna count. The strict count of the top's merged GDS
+  (`antenna_top`) had not ended when the session's runs were stopped, so
+  it has no result on this build. The top's sign-off was
+  stopped at its start for want of session time, so the top of the
+  current flow has no sign-off verdict yet, and `make views` was not run
+  on it.
+
+## Targets and results of release 1.0
 
 Figures come from run top-signoff-20 (commit d7a9d11, started at 20:04 on
 2026-12-26; the flow reached the top's GDS at 01:20 on 2026-12-27, after
 5 h 16 min, 3 h 11 min of it in the top's routing stage), its top's
-figures recorded by `signoff run --record` on its build. The tile's figures equal run tile-signoff-e's.
+figures recorded by `signoff run --record` on its build. The tile's figures equal run tile-signoff-e's, the tile of release 1.0.
 Records are in `runs/`, the table of runs is `runs/runs.rst`.
 
 | target | specification | tile (SIGNOFF PASS) | top (run top-signoff-20) |
@@ -88,7 +110,7 @@ Records are in `runs/`, the table of runs is `runs/runs.rst`.
 | tile pins | east pin on the west pin's layer and track | 176 of 176 pairs | -- |
 | input bus past the SRAM strip | no overflow | -- | 0 on every layer |
 | static IR drop | 1.0% tile, 2.0% top | 0.089% | 0.17% on VDD, 0.15% on VSS, fed over the TopMetal2 straps |
-| DRC, LVS, antennas | clean | clean, clean, clean | clean, clean, clean in the run's own sign-off, which checks the SRAMs and tiles as black boxes; **antennas not clean** when the macros' metal and gates are counted (see below) |
+| DRC, LVS, antennas | clean | clean, clean, clean | clean, clean, clean in the run's own sign-off, which checks the SRAMs and tiles as black boxes; **antennas not clean** when the macros' metal and gates are counted (see Release 1.0) |
 | cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 23,564 placed | 9,908 after synthesis (including 14 macros), 1,594 hold cells and 1,505 ECO cells on the routed top |
 | power, sustained workload (`test=workload`, `func`) | -- | 26.82 mW a tile at typical (its own run) | typical: 232.8 mW in all, 24.6 mW clock, 25.2 mW sequential, 12.0 mW combinational, 171.1 mW in the SRAMs and tiles; slow (`make power-slow` on the run's build): 220.74 mW |
 | function | bit-exact with the model | 12 bench runs pass | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30, 20 of 20; the three survivors proved equivalent (`make formal`) |
@@ -101,52 +123,20 @@ The SRAM power rests on the kit's SRAM Liberty models, and each tile counts
 with the power of its own sign-off run at the typical corner, so the macro
 share is an estimate.
 
-## Closing runs
+## Earlier builds
 
-Runs top-signoff-17 and 18 signed off both levels, but on build folders
-that held earlier stages. Two clean builds followed (`runs/release.rst`):
-
-- Run top-signoff-19 (commit cfa8508) repeated run top-signoff-17's layout
-  up to the ECO, signed off the tile, and failed the top's electrical
-  check on one net at 300.7 fF against 300 fF, which the ECO's own
-  extraction had put just under the limit. Its build was lost with the
-  machine. The ECO now also buffers nets within 3% of their capacitance
-  limit (commit d7a9d11).
-- Run top-signoff-20 (commit d7a9d11), on a replacement machine, took a
-  different detailed placement from the same inputs. Detailed placement's
-  `optimize_mirroring` step follows the length of the checkout's path
-  (1,492 or 1,493 mirrored cells from one database), a known fault of the
-  installed OpenROAD (its nets are sorted by wire length alone over a
-  pointer-keyed map). Builds repeat only from paths of the same length on
-  the same machine. On its layout the ECO's trim added 228 cells and its
-  rounds 1,277, ending at setup +0.120 ns and hold +0.035 ns in its own
-  figures; every electrical figure passes, and the flat skew over both
-  clocks misses by 0.022 ns.
-
-- Run top-signoff-21 (commit f830400) rebuilt the top from detailed
-  routing in run top-signoff-20's build folder, with the trim counting the
-  `axi_clk` registers (delayed at their root by 0.097 ns) and the ECO's
-  rounds ending after one whose timing repair changes nothing (five
-  rounds, 2 h 32 min). The `axi_clk` registers came inside the `clk`
-  span, but the `clk` registers spanned 0.604 ns, because the trim's
-  nearest-step rule left leaves up to 0.06 ns short of its window, and the
-  six tile pins 0.105 ns (adjacent pins within 0.065 ns). The tile passed
-  sign-off with the release bars; the top's sign-off was stopped at its
-  start, since it takes about two hours. The trim now gives such a leaf
-  the smallest cell (commit 690528a), which put the skew at 0.572 ns on a
-  copy of run 21's routed database. The trial top of run
-  top-antenna-trial, which is not a clean build, is the first layout built
-  with it (flat skew 0.562 ns, tile pins within 0.060 ns).
+Runs top-signoff-17 to 21 are recorded in `runs/release.rst`. Detailed
+placement's `optimize_mirroring` step follows the length of the
+checkout's path, a known fault of the installed OpenROAD, so a build
+repeats only from paths of the same length on the same machine. Run
+top-signoff-22's tile repeated run tile-antenna-c's from `/work/rel1`,
+a path as long as `/work/main`.
 
 ```
-SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (the run's own, and --release)
-SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt   (the run's own, 03:31 on 2026-12-27)
-ERROR drc          2 of 3 items passed, 6421 s
-        error run: klayout exited with -9: no output
-SIGNOFF FAIL edinara_djt (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, record   (--record on the run's build)
-flat_timing FAIL: skew_all_clocks 0.622 ns at slow (at most 0.6); every other own check PASS
-SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (run top-signoff-21, release bars)
-flat_timing FAIL: skew_clk and skew_all_clocks 0.604 ns, tile_clock_spread 0.105 ns at slow (run top-signoff-21)
+SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (run top-signoff-20, and --release)
+SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt   (run top-signoff-20's own, 03:31 on 2026-12-27)
+flat_timing FAIL: skew_all_clocks 0.622 ns at slow (at most 0.6); every other own check PASS   (run top-signoff-20)
+SIGNOFF PASS djt_tile: 30 passed; not applicable: frozen, macros, levels, faults   (run top-signoff-22, commit 3df1518)
 ```
 
 ## Status
@@ -171,17 +161,18 @@ pin and supply tables of the integration notes from run top-signoff-20.
 
 Open:
 
-- Antennas of the top (`antenna_top` in `signoff/pending`): the top has
-  not been built from a clean checkout with the input diodes of the tile
-  (run tile-antenna-c, `SIGNOFF PASS` with the release bars) and of the
-  SRAMs, nor signed off. A trial top (run top-antenna-trial, placed on the
-  earlier tile's Liberty and routed with run tile-antenna-c's views and
-  GDS) passes the strict antenna count of its merged GDS (worst 201.7,
-  inside the tile's own wire) and the own checks that were run on it,
-  flat timing included. Its sign-off passed 28 checks (drc, antenna,
-  slack, electrical and faults among them) and failed lvs, levels and
-  record for reasons of the trial's set-up; lvs passed in a run of its own
-  (`runs/antenna_diodes.rst`).
+- Antennas of the top (`antenna_top` in `signoff/pending`): the clean
+  build of the current flow (run top-signoff-24) has its GDS, but neither
+  its strict antenna count nor its sign-off ended, and `make views` was
+  not run on it. Its build folder is `/var/cache/djt-rel12-build` on the
+  build machine, outside the repository. The trial top of run
+  top-antenna-trial, which is not a build of any commit, passes the
+  strict count (worst 201.7).
+- The tile's diodes raised the load of its input pins at the slow corner
+  from 5.4 fF to 22.3 fF at the median, and the top's repair after
+  placement inserts about 1,100 more buffers for it, 986 of them driving
+  tile inputs. The gate diodes stand up to 91 um from their gates, and
+  their wire is part of that load.
 - Flat skew over every flop: 0.622 ns at slow in release 1.0 (run
   top-signoff-20) and 0.604 ns in run top-signoff-21, against 0.6 ns
   (`flat_timing` fails; `signoff/pending`). The trim's at-least rule
