@@ -293,6 +293,14 @@ and its figures are not recorded in ``runs/signoff.csv``. Its cell area
 (482,255 um2 by the hold-cell check) lies 2.7% over the recorded 469,719
 um2, so its first sign-off will fail ``record`` until the figures are
 recorded with ``--record``.
-The strict count of the top's merged GDS (``antenna_top``) started at
-11:02 and had not ended after 31 minutes, when the session's runs were
-stopped; it has no result on this build.
+The strict count of the top's merged GDS (``antenna_top``) passed in
+37 minutes::
+
+    antenna: 16 gates at or over a rule's limit, 0 over the accepted figure, 0 items unparsed
+      accepted: metal ratio 203.3 at Metal4 for the gate at (2384.30, 2452.21), at most 220
+      accepted: metal ratio 203.3 at Metal4 for the gate at (2384.30, 2450.24), at most 220
+      accepted: metal ratio 201.7 at Metal3 for the gate at (360.75, 746.72), at most 220
+    ANTENNA PASS
+
+The verdict of ``make signoff`` failed only for the missing report of
+the top's sign-off.

@@ -383,7 +383,7 @@ produce the figure.
    * - top-signoff-24
      - c901aa7 (clean clone in ``/work/rel1``, empty build folder, empty HOME, eight threads)
      - both levels, ``make -j2 signoff``
-     - GDS of both levels (top flow 91 minutes, ECO in four rounds); every own check passes, flat timing and the tile's strict antenna count included; the top's strict antenna count did not end, and the top's sign-off was stopped at its start, for want of session time
+     - GDS of both levels (top flow 91 minutes, ECO in four rounds); every own check passes, flat timing and the tile's strict antenna count included; both strict antenna counts pass (worst 203.3 at the top); the top's sign-off was stopped at its start for want of session time
      - +0.113 (flat, slow)
      - 0.000
      - +0.035 (flat, fast)

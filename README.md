@@ -74,8 +74,8 @@ yet signed off, and `antenna_top` stays in `signoff/pending`.
   0.569 ns, tile clock pins within 0.079 ns), hold cells at 7.04% of the
   top's cell area, scan, floorplan, TopMetal2 and reset checks, and the
   tile's strict antenna count. The strict count of the top's merged GDS
-  (`antenna_top`) had not ended when the session's runs were stopped, so
-  it has no result on this build. The top's sign-off was
+  (`antenna_top`) passes: 16 gates at or over 200, none over 220, worst
+  metal ratio 203.3 on Metal4. The top's sign-off was
   stopped at its start for want of session time, so the top of the
   current flow has no sign-off verdict yet, and `make views` was not run
   on it.
@@ -162,9 +162,10 @@ pin and supply tables of the integration notes from run top-signoff-20.
 Open:
 
 - Antennas of the top (`antenna_top` in `signoff/pending`): the clean
-  build of the current flow (run top-signoff-24) has its GDS, but neither
-  its strict antenna count nor its sign-off ended, and `make views` was
-  not run on it. Its build folder is `/var/cache/djt-rel12-build` on the
+  build of the current flow (run top-signoff-24) passes the strict count
+  of its merged GDS (worst 203.3), but its sign-off did not end, and
+  `make views` was not run on it. The row stays until a signed-off build
+  replaces release 1.0. Its build folder is `/var/cache/djt-rel12-build` on the
   build machine, outside the repository. The trial top of run
   top-antenna-trial, which is not a build of any commit, passes the
   strict count (worst 201.7).
