@@ -14,7 +14,7 @@ Bench runs are named by their plusargs, and a test with two runs (``test=reset``
 stands on the frozen RTL, where all twelve runs pass. Rows S5 and L1 are covered by the cases
 ``reset_pair`` in ``test=reset`` and ``level1_frame_storm`` in ``test=frame`` and ``test=readout``. The
 tile test is ``tests/tile_units``, which checks tiles 0, 2 and 5 against the model at 4, 6 and 12 region
-units, and it passed in runs top-signoff-8, top-signoff-12, top-signoff-17 and top-signoff-20. Layout and timing results
+units, and it passed in runs top-signoff-8, top-signoff-12, top-signoff-17, top-signoff-20 and top-signoff-25. Layout and timing results
 come from the run that each row names (sign-off of both levels, flat timing and the project's own
 checks), and runs are named as in the runs table.
 
@@ -84,10 +84,10 @@ checks), and runs are named as in the runs table.
        repair point in the top.
      - Adjacent tile clock pins within 0.1 ns at every corner. The tile's constraints give its west and
        east inputs a minimum input delay, and the receiving tile adds the delay.
-     - Flat timing (``tests/timing/run.sh``, reading sign-off's Liberty) in run top-signoff-20:
-       abutment hold at least +0.348 ns fast, tile clock pins within 0.080 ns slow and 0.061 ns
-       fast, hold +0.039 ns fast: pass. Skew over the flops of both clocks 0.622 ns slow (0.594 ns
-       over ``clk``) and 0.325 ns fast: fails the 0.6 ns bound at slow (see the README)
+     - Flat timing (``tests/timing/run.sh``, reading sign-off's Liberty) in run top-signoff-25:
+       abutment hold at least +0.298 ns fast, tile clock pins within 0.079 ns slow and 0.052 ns
+       fast, hold +0.035 ns fast, skew over the flops of both clocks 0.569 ns slow and 0.363 ns
+       fast: pass
    * - R7
      - serious
      - A tile of 520 by 925 um holds 283,800 um2 of cells at 59%. Its flops alone take 69%, and with
@@ -103,7 +103,7 @@ checks), and runs are named as in the runs table.
        83% of its tracks.
      - The east column is placed at least 230 um from the keep-out, and the south channel is about
        150 um.
-     - Global route of the top with the whole bus in run top-signoff-20: no overflow on any layer:
+     - Global route of the top with the whole bus in run top-signoff-25: no overflow on any layer:
        pass. Slew, capacitance and fanout at every corner after the ECO (sign-off, electrical): no
        pin over its limit: pass
    * - R9
@@ -112,9 +112,9 @@ checks), and runs are named as in the runs table.
        of delay cells at zero skew, about 74% of the top's hold-buffer budget.
      - SRAM clock pins 0.4 to 0.6 ns ahead of their write registers. The read path keeps about 0.4 ns.
        The 8% bound holds at each level.
-     - Run top-signoff-20, flat timing: every SRAM clock 0.411 to 0.535 ns ahead of its registers at
-       the slow corner, SRAM write hold +0.062 ns slow and +0.039 ns fast, read setup +1.331 ns slow:
-       pass. Hold cells 5.72% of the top's cell area and 0.99% of the tile's: pass.
+     - Run top-signoff-25, flat timing: every SRAM clock 0.431 to 0.516 ns ahead of its registers at
+       the slow corner, SRAM write hold +0.060 ns slow and +0.040 ns fast, read setup +1.267 ns slow:
+       pass. Hold cells 7.04% of the top's cell area and 1.46% of the tile's: pass.
        SRAM write hold and read setup are part of the flat hold and setup figures, whose worst paths
        lie elsewhere (see R6 and the README)
    * - R10

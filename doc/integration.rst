@@ -11,9 +11,8 @@ specification.
 
 Figures that a layout run produces name that run in their table, and a later run replaces each such
 table as a whole. The pin, supply, clock insertion, port budget and scan chain tables and the
-hand-off views come from run top-signoff-20, the run of release 1.0, whose flat skew over the flops of
-both clocks misses the specification by 0.022 ns (see the README). Figures in the text that name an
-earlier run come from that run and have not been renewed.
+hand-off views come from run top-signoff-25, the run of release 1.0.1, which is signed off at both
+levels. Figures in the text that name an earlier run come from that run and have not been renewed.
 
 Hand-off views
 ==============
@@ -110,7 +109,7 @@ and is not edited by hand.
 
 .. pin table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Signal pins of run top-signoff-20
+.. list-table:: Signal pins of run top-signoff-25
    :header-rows: 1
    :widths: 12 12 28 12 10 13 13
 
@@ -392,7 +391,7 @@ pin. The earliest and latest arrivals are those of the timing models.
 
 .. clock insertion table: written by scripts/doc_tables.py from the hand-off views and sign-off's timing
 
-.. list-table:: Clock insertion of run top-signoff-20 (rising edge, ns)
+.. list-table:: Clock insertion of run top-signoff-25 (rising edge, ns)
    :header-rows: 1
    :widths: 22 13 17 13 17 18
 
@@ -403,23 +402,23 @@ pin. The earliest and latest arrivals are those of the timing models.
      - ``axi_clk`` earliest to latest
      - ``clk`` mean, ``sg13g2_buf_4`` at the pin
    * - ``slow_1p08V_125C``
-     - 2.920
-     - 2.428 to 3.368
-     - 2.851
-     - 2.842 to 2.862
-     - 3.081
+     - 3.057
+     - 2.551 to 3.528
+     - 3.140
+     - 3.132 to 3.149
+     - 3.206
    * - ``typ_1p20V_25C``
-     - 1.868
-     - 1.547 to 2.189
-     - 1.804
-     - 1.796 to 1.817
-     - 1.959
+     - 1.953
+     - 1.622 to 2.330
+     - 1.983
+     - 1.975 to 1.992
+     - 2.037
    * - ``fast_1p32V_m40C``
-     - 1.277
-     - 1.062 to 1.520
-     - 1.232
-     - 1.223 to 1.246
-     - 1.326
+     - 1.331
+     - 1.112 to 1.640
+     - 1.357
+     - 1.349 to 1.366
+     - 1.376
 
 .. end of clock insertion table
 
@@ -481,7 +480,7 @@ worst of the fast corner.
 
 .. port budget table: written by scripts/doc_tables.py from the hand-off views
 
-.. list-table:: Port budgets, with margins of run top-signoff-20
+.. list-table:: Port budgets, with margins of run top-signoff-25
    :header-rows: 1
    :widths: 34 10 16 20 20
 
@@ -493,48 +492,48 @@ worst of the fast corner.
    * - ``cell_data``, ``cell_frame``
      - ``clk``
      - input 3.7
-     - +1.069
-     - +0.148
+     - +1.003
+     - +0.188
    * - ``trig_word``, ``trig_valid``
      - ``clk``
      - output 4.2
-     - +1.736
-     - +0.170
+     - +1.725
+     - +0.164
    * - ``ro_ready``, ``l1a``
      - ``clk``
      - input 3.3
-     - +1.209
-     - +0.211
+     - +1.413
+     - +0.204
    * - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_error``, ``ro_busy``
      - ``clk``
      - output 3.3
-     - +1.278
-     - +0.508
+     - +1.468
+     - +0.416
    * - AXI4-Lite inputs (``s_axi_*``)
      - ``axi_clk``
      - input 7.5
-     - +3.288
-     - +0.682
+     - +3.116
+     - +0.683
    * - AXI4-Lite outputs (``s_axi_*``)
      - ``axi_clk``
      - output 7.5
-     - +6.654
-     - +0.682
+     - +6.703
+     - +0.565
    * - ``test_mode``, ``scan_en``, ``scan_in[14:0]``
      - ``clk``
      - input 3.3
-     - +2.430
-     - +0.348
+     - +2.076
+     - +0.341
    * - ``scan_out[14:0]``
      - ``clk``
      - output 3.3
-     - +1.942
-     - +0.364
+     - +1.657
+     - +0.322
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``axi_clk``
      - input and output 7.5
-     - +6.608
-     - +0.749
+     - +6.590
+     - +0.726
    * - ``rst_n``, ``axi_rst_n``
      -
      - at most 16 ns to the synchronizers
@@ -565,7 +564,7 @@ the pin table.
 
 .. supply table: written by flow/top/pin_table.tcl from the routed database
 
-.. list-table:: Supply pins of run top-signoff-20
+.. list-table:: Supply pins of run top-signoff-25
    :header-rows: 1
    :widths: 8 12 22 10 28 20
 
@@ -650,10 +649,10 @@ pins, and the levels share that budget because their drops add. The chip's own d
      - measured
    * - ``djt_tile``
      - 1.0%
-     - 0.089% (run tile-signoff-e)
+     - 0.097% on ``VDD``, 0.079% on ``VSS`` (run top-signoff-25)
    * - ``edinara_djt`` top
      - 2.0%
-     - 0.17% on ``VDD``, 0.15% on ``VSS``, fed over every TopMetal2 strap (run top-signoff-12)
+     - 0.19% on ``VDD``, 0.20% on ``VSS``, fed over every TopMetal2 pin (run top-signoff-25)
 
 Keep-out
 ========
@@ -717,7 +716,7 @@ chain n.
 
 .. scan chain table: written by scripts/doc_tables.py from the top's scan check
 
-.. list-table:: Scan chains of run top-signoff-20
+.. list-table:: Scan chains of run top-signoff-25
    :header-rows: 1
    :widths: 10 12 12 66
 

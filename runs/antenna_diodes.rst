@@ -304,3 +304,69 @@ The strict count of the top's merged GDS (``antenna_top``) passed in
 
 The verdict of ``make signoff`` failed only for the missing report of
 the top's sign-off.
+
+Release run
+-----------
+
+Run top-signoff-25 ran ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on commit 7060556, whose flow inputs equal
+commit c901aa7's, in a new clean clone at ``/work/rel1`` on an empty
+build folder and with an empty HOME, started at 22:16 on 2026-12-28. The
+tile reached its GDS at 22:35 and the top at 23:38, 63 minutes after its
+synthesis began. Every figure of run top-signoff-24 that its record
+keeps came out equal (run 24's logs were not kept, so nothing else was
+compared): the global route stage's table, the ECO's trim (198 cells)
+and its four rounds (995, 1,016, 30 and 2 cells), and its end::
+
+    eco after slow: setup 0.113 ns, hold 0.060 ns
+    eco after fast: setup 2.850 ns, hold 0.034 ns
+    clocks after slow: top registers 3.108 to 3.676 ns, mean 3.206, farthest from it 0.471; axi_clk registers 3.198 to 3.214; tiles 3.112 to 3.441 (pins within 0.078); skew 0.569
+
+The own checks gave the same figures as in run 24: hold cells 1.46% of
+the tile's cell area and 7.04% of the top's (2,078 cells, 33,933 of
+482,255 um2), scan shift through 8 and 16 chains, and flat timing with
+setup +0.113 ns at slow, hold +0.035 ns at fast, skew over both clocks
+0.569 ns at slow and tile clock pins within 0.079 ns.
+
+Both levels were signed off with ``--record``, which writes each run's
+figures into ``runs/signoff.csv`` and leaves ``record`` not applicable.
+The tile's recorded figures did not change. The top's replace those of
+release 1.0: cell area 508,926 um2 against 469,719 um2 (the diodes and
+the repair buffers that their load brings), setup +0.113 ns against
++0.120 ns, hold +0.034 ns against +0.035 ns, power 238.7 mW against
+232.8 mW, 7,578 excepted endpoints against 7,564::
+
+    SIGNOFF PASS djt_tile: 29 passed; not applicable: frozen, macros, levels, faults, record
+    PASS  drc          3 of 3 items passed, 3265 s
+    PASS  faults       9 of 9 items passed, 554 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS edinara_djt: 31 passed; not applicable: frozen, rebuilt, record
+
+The top's sign-off took 70 minutes. Both strict antenna counts passed,
+with the same gates as in run 24::
+
+    antenna: 16 gates at or over a rule's limit, 0 over the accepted figure, 0 items unparsed
+      accepted: metal ratio 203.3 at Metal4 for the gate at (2384.30, 2452.21), at most 220
+    ANTENNA PASS
+
+and the verdict of ``make signoff`` passed (``make rc 0`` at 01:11 on
+2026-12-29, 4 h 55 min after the start).
+
+``make views`` on the build passed every read-back (3,684 figures a
+corner within 10 ps, 1,840 signal pins with antenna figures), and ``make
+doc-pins`` and ``make doc-tables`` wrote the integration notes' tables
+from it. ``signoff run --release`` on the tile's part of the same build
+gave ``SIGNOFF PASS djt_tile: 30 passed``, ``record`` compared and
+passed.
+
+``signoff run signoff/edinara_djt.toml --release`` on the same build,
+after ``signoff/pending`` was emptied (commit f195a93), took 41 minutes
+and compared the figures that the run had recorded::
+
+    PASS  drc          3 of 3 items passed, 1100 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt
+
+Its DRC left out the kit's extra rules, which the run's own sign-off ran
+and passed (3,265 s). ``make power-slow`` was not run on this build.

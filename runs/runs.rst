@@ -390,6 +390,16 @@ produce the figure.
      - 0
      - --
      - 482,255 (hold cells 7.04%)
+   * - top-signoff-25
+     - 7060556, the flow of c901aa7 (clean clone in ``/work/rel1``, empty build folder, empty HOME, eight threads, ``SIGNOFF_FLAGS=--record``)
+     - both levels, ``make -j2 signoff``
+     - release 1.0.1: GDS of both levels, every figure equal to run 24's; SIGNOFF PASS djt_tile and SIGNOFF PASS edinara_djt (recording); every own check passes, both strict antenna counts included; ``make views`` passes; ``--release`` on the tile: SIGNOFF PASS
+     - +0.113 (sign-off and flat, slow)
+     - 0.000
+     - +0.034 (sign-off, fast)
+     - 0
+     - 0
+     - 508,926 by sign-off (hold cells 7.04% of 482,255 by the own check)
 
 Records
 -------
@@ -409,4 +419,5 @@ Records
 - ``top_clock_late_end.rst``: where the top's latest registers lie on run
   top-signoff-20's routed block, and a tree trial on the gated branches.
 - ``antenna_diodes.rst``: the antenna faults of the merged GDS, the strict
-  antenna check, and the diodes at the tiles' and the SRAMs' inputs.
+  antenna check, the diodes at the tiles' and the SRAMs' inputs, and the
+  clean builds up to release 1.0.1 (run top-signoff-25).
