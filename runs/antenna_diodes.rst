@@ -369,4 +369,5 @@ and compared the figures that the run had recorded::
     SIGNOFF PASS edinara_djt: 32 passed; not applicable: frozen, rebuilt
 
 Its DRC left out the kit's extra rules, which the run's own sign-off ran
-and passed (3,265 s). ``make power-slow`` was not run on this build.
+and passed (3,265 s). ``make power-slow`` on the build gave 225.8 mW, with
+each tile counted at the 27.17 mW of its own typical run.

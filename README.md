@@ -92,7 +92,7 @@ do. Records are in `runs/`, the table of runs is `runs/runs.rst`.
 | DRC, LVS | clean | clean, clean | clean, clean, with the tiles and SRAMs as black boxes |
 | antennas | the kit's limit of 200 | clean in sign-off; strict count with input wires: worst 201.7, none over 220 | clean in sign-off; strict count of the merged GDS: 16 gates at or over 200, worst 203.3, none over 220 |
 | cells | about 15,000 a tile, 12,000 at the top | 18,784 logic cells after synthesis, 24,590 placed | 9,908 after synthesis (including 14 macros), 2,078 hold cells and 2,241 ECO cells on the routed top |
-| power, sustained workload (`test=workload`, `func`) | -- | 27.17 mW a tile at typical | typical: 238.7 mW in all, 26.0 mW clock, 20.9 mW sequential, 18.6 mW combinational, 173.2 mW in the SRAMs and tiles |
+| power, sustained workload (`test=workload`, `func`) | -- | 27.17 mW a tile at typical | typical: 238.7 mW in all, 26.0 mW clock, 20.9 mW sequential, 18.6 mW combinational, 173.2 mW in the SRAMs and tiles; slow (`make power-slow` on the run's build): 225.8 mW |
 | function | bit-exact with the model | 12 bench runs pass; coverage 100% lines and branches; mutants 29 of 30 and 19 of 20 caught | bench and gate-level runs pass; coverage 99.9% lines, 99.7% branches; mutants 29 of 30 and 20 of 20 caught; the three survivors of both levels are the mutants that `make formal` proves equivalent (not rerun for run 25) |
 
 The SRAM power rests on the kit's SRAM Liberty models, and each tile counts
